@@ -74,3 +74,9 @@ max = 56
 [[goal]]
 figure = "bench_rx_cycles_per_sample"
 max = 56
+
+# Frozen outline: the L of 3,199.76 x 2,662.88 um (bounding box) that gives 46% utilization
+# at the start over the L; its bounding-box area may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 8520600
