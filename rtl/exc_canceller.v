@@ -294,17 +294,27 @@ module exc_canceller #(
     assign write_i = clear_pass ? 24'sd0 : limited_i;
     assign write_q = clear_pass ? 24'sd0 : limited_q;
 
+`ifndef SYNTHESIS
+    // Registers start from any state, so the schedule is checked only after a first reset.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk_smp) begin
+        if (!rst_smp_n)
+            reset_seen <= 1'b1;
+    end
+
     // w_0 is the first coefficient to take the new error. The loop tolerates at most nine cycles
     // from the last product to that write.
     always @(posedge clk_smp) begin
-        if (rst_smp_n && write_select[0] && !clear_pass)
+        if (reset_seen && rst_smp_n && write_select[0] && !clear_pass)
             assert (SLOT_CYCLES + cycle - LAST_PRODUCT_CYCLE <= MAX_UPDATE_DELAY);
     end
 
     // the schedule assumes slot_start every 56 cycles once started
     always @(posedge clk_smp) begin
-        if (rst_smp_n && slot_start && cycle != IDLE[5:0])
+        if (reset_seen && rst_smp_n && slot_start && cycle != IDLE[5:0])
             assert (cycle == SLOT_CYCLES[5:0] - 6'd1);
     end
+`endif
 
 endmodule
