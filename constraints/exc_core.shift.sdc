@@ -71,15 +71,10 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data* ring_in_valid}]
 set_output_delay {*}$ring -max [expr {0.3 * $period}] [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data* ring_out_valid}]
 
-# resets, which reach every register directly through the test bypass, against their own clocks
-set_input_delay {*}$smp -max [expr {0.3 * $period}] [get_ports rst_smp_n]
-set_input_delay {*}$smp -min 0.0 [get_ports rst_smp_n]
-set_input_delay {*}$adc -max [expr {0.3 * $period}] [get_ports rst_adc_n]
-set_input_delay {*}$adc -min 0.0 [get_ports rst_adc_n]
-set_input_delay {*}$stl -max [expr {0.3 * $period}] [get_ports rst_stl_n]
-set_input_delay {*}$stl -min 0.0 [get_ports rst_stl_n]
-set_input_delay {*}$ring -max [expr {0.3 * $period}] [get_ports rst_ring_n]
-set_input_delay {*}$ring -min 0.0 [get_ports rst_ring_n]
+# resets
+# The tester holds every reset inactive through shift, so they are constants here and the
+# registers' reset pins carry no recovery or removal check in this mode.
+set_case_analysis 1 [get_ports {rst_smp_n rst_adc_n rst_stl_n rst_ring_n}]
 
 # asynchronous input
 set_input_delay -clock clk_smp 0.0 [get_ports pps_in]
