@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 set expected_count [expr {$design eq "exc_core" ? 10 : 0}]
 verdict macro_count [expr {[llength $macros] == $expected_count}] "[llength $macros] macros, $expected_count planned"
 set channel_target 60.0
-set port0_faces {*ofdm* south *fm* east *hist0* north *hist1* north *hist2* west}
+set port0_faces {*ofdm* south *fm0* south *fm1* north *hist0* north *hist1* north *hist2* south}
 foreach inst $macros {
     set name [$inst getName]
     set box [box_of $inst]
@@ -136,6 +136,10 @@ foreach inst $macros {
         }
     }
     if {[string match *sky130_sram_* [[$inst getMaster] getName]]} {
+        # turned SRAMs put their met4 pins on upright edges
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            lappend problems "turned by 90 degrees"
+        }
         set residue [expr {fmod($y1, $sram_edge_step)}]
         if {$residue < 0.8 || $residue > 1.5} {
             lappend problems [format "top edge %.2f um above a multiple of %.1f" $residue $sram_edge_step]
@@ -498,8 +502,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "met5"} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "met5"} {
                 incr high_wires
             }
         }
