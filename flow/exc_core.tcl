@@ -68,21 +68,27 @@ set sram_left [expr {$core_left + $sram_inset}]
 set north_row_y [expr {[sram_top_below [expr {$core_top - $sram_inset}]] - $wide_depth}]
 set south_row_y [expr {[sram_top_above [expr {$core_bottom + $sram_inset + $wide_depth}]] - $wide_depth}]
 set ofdm3_x [expr {$core_right - $sram_inset - $wide_length}]
+
+# Every SRAM stays upright or flipped. Turned by 90 degrees, the macros' met4 pins lay on upright
+# edges, where the router left about 700 markers and 3 shorts (run signoff-core-1). The composite
+# pair on the west edge and the third correlator SRAM over the second therefore face each other
+# across a double channel, which holds the registers beside both port-0 edges.
+set facing_channel [expr {2 * $macro_channel}]
 set composite0_top [sram_top_below [expr {$north_row_y - $macro_channel}]]
-set composite1_top [sram_top_below [expr {$composite0_top - $wide_length - $macro_channel}]]
-set history2_top [sram_top_above [expr {$south_row_y + $wide_depth + $macro_channel + $small_length}]]
+set composite1_top [sram_top_below [expr {$composite0_top - $wide_depth - $facing_channel}]]
+set history2_top [sram_top_above [expr {$south_row_y + $wide_depth + $facing_channel + $small_depth}]]
 
 set macro_plan [list \
     sky130_sram_2kbyte_1rw1r_32x512_8 *ofdm0* $sram_left $north_row_y R0 \
     sky130_sram_2kbyte_1rw1r_32x512_8 *ofdm1* [expr {$sram_left + $wide_length + $macro_channel}] $north_row_y R0 \
     sky130_sram_2kbyte_1rw1r_32x512_8 *ofdm2* [expr {$ofdm3_x - $macro_channel - $wide_length}] $north_row_y R0 \
     sky130_sram_2kbyte_1rw1r_32x512_8 *ofdm3* $ofdm3_x $north_row_y R0 \
-    sky130_sram_2kbyte_1rw1r_32x512_8 *fm0* $sram_left [expr {$composite0_top - $wide_length}] R90 \
-    sky130_sram_2kbyte_1rw1r_32x512_8 *fm1* $sram_left [expr {$composite1_top - $wide_length}] R90 \
+    sky130_sram_2kbyte_1rw1r_32x512_8 *fm0* $sram_left [expr {$composite0_top - $wide_depth}] R0 \
+    sky130_sram_2kbyte_1rw1r_32x512_8 *fm1* $sram_left [expr {$composite1_top - $wide_depth}] MX \
     sky130_sram_2kbyte_1rw1r_32x512_8 *hist0* $sram_left $south_row_y MX \
     sky130_sram_2kbyte_1rw1r_32x512_8 *hist1* [expr {$sram_left + $wide_length + $macro_channel}] $south_row_y MX \
-    sky130_sram_1kbyte_1rw1r_32x256_8 *hist2* [expr {$notch_x - $core_margin_x - $sram_inset - $small_depth}] \
-        [expr {$history2_top - $small_length}] R270 \
+    sky130_sram_1kbyte_1rw1r_32x256_8 *hist2* [expr {$notch_x - $core_margin_x - $sram_inset - $small_length}] \
+        [expr {$history2_top - $small_depth}] R0 \
 ]
 
 # The canceller takes the elbow with its south-east corner at the notch corner, one channel
@@ -90,8 +96,10 @@ set macro_plan [list \
 set block_plan [list exc_canceller * lr [expr {$notch_x - $core_margin_x - 30}] [expr {$notch_y + $core_margin_y + 30}] R0]
 
 # pins: patterns, edge from (x y) to (x y), start and end as fractions of that edge
-set stl_window_bottom [expr {$south_row_y + $wide_depth + 30}]
-set stl_window_top [expr {$composite1_top - $wide_length - 20}]
+# The STL and 1PPS pins take a window of 350 um in the middle of the free west edge.
+set stl_window_middle [expr {($south_row_y + $wide_depth + $composite1_top - $wide_depth) / 2}]
+set stl_window_bottom [expr {$stl_window_middle - 175}]
+set stl_window_top [expr {$stl_window_middle + 175}]
 set ring_channel_left [expr {$sram_left + 2 * $wide_length + $macro_channel + 20}]
 set ring_channel_right [expr {$ofdm3_x - $macro_channel - $wide_length - 20}]
 set pin_plan [list \
@@ -129,6 +137,3 @@ set timing_driven_placement 0
 set clock_plan_script flow/exc_core.clock_trunks.tcl
 set clock_balance_script flow/exc_core.clock_balance.tcl
 
-# The top's routes still carry about 700 router markers on met4 beside the turned SRAMs, and the
-# ECO's re-route of its nets did not converge around them, so the ECO stage only reports here.
-set eco_repair 0

@@ -55,7 +55,7 @@ report_clock_latency -include_internal_latency > $report_dir/cts_latency.rpt
 # setup, then hold at every corner in both modes
 set setup_margin 0.05
 set hold_margin 0.08
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 unset_dont_use $delay_cells

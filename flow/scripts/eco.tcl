@@ -39,8 +39,9 @@ foreach inst [$block getInsts] {
 if {![info exists eco_repair] || $eco_repair} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-# Setup and hold only: repair_design on the canceller touched 236 nets, and routing them again
-# stopped on pins without access points and then on a broken net (DRT-0206).
+# Slew and load are repaired on the extracted parasitics, which show the detours that the
+# routes took, with a small margin for the new routes.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03

@@ -28,7 +28,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report_dir/global_route_setup_ss.rpt
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
@@ -41,6 +41,28 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/rout
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# The new routes can detour round congestion, on the canceller up to 1.5 mm on a net of 180 um
+# (run signoff-canceller-2), and no repair has seen them yet. Slew and load are repaired once
+# more on these routes, only the new cells move, and their nets are routed again incrementally.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_final.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
 
 # Antennas are repaired on the detailed routes. Repair on the global routes re-routed every
 # net that the diodes' legalization moved, in the congested maze router, and had not ended

@@ -15,7 +15,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $driver_cell
 # a fanout limit makes repair build trees on the reset and scan enable nets
 set_max_fanout 20 [current_design]
-repair_design
+# Routes come out longer than the placement's estimate, most of all under the canceller's
+# congestion, so slew and load keep a fifth of their limits in reserve.
+repair_design -slew_margin 20 -cap_margin 20
 
 # setup repair at the slow corner before legalization
 repair_timing -setup
