@@ -39,6 +39,63 @@ foreach inst [$block getInsts] {
 if {![info exists eco_repair] || $eco_repair} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+# registers on the branches of a clock tree
+# A register hung on a branch net, beside that branch's clock buffers, sees its long wire and
+# slow edge. Each group of such registers within a leaf diameter gets a clock buffer of its own.
+set leaf_cell sky130_fd_sc_hd__clkbuf_4
+set leaf_diameter 60.0
+set leaf_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
+            lappend registers $iterm
+        } elseif {[string match *clkbuf* [$master getName]]} {
+            incr buffers
+        }
+    }
+    if {!$buffers || ![llength $registers]} {
+        continue
+    }
+    while {[llength $registers]} {
+        lassign [[lindex $registers 0] getAvgXY] found seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= [ord::microns_to_dbu $leaf_diameter]} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set registers $rest
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+            [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+        insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location $location \
+            -buffer_name clkleaf_$leaf_count -net_name clkleaf_net_$leaf_count
+        incr leaf_count
+    }
+}
+puts "eco: $leaf_count leaf buffers for registers on clock branches"
+
 # Slew and load are repaired on the extracted parasitics, which show the detours that the
 # routes took, with a small margin for the new routes.
 repair_design -slew_margin 5 -cap_margin 5
