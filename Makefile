@@ -83,6 +83,9 @@ export ABSTRACT_SOURCE
 build/%/abstract_lef.hash: build/%/pdn.odb FORCE
 	$(call inputs_hash,flow/scripts/abstract.tcl $(session) flow/$*.tcl $<)
 
+build/%/antenna_lef.hash: build/%/$(ABSTRACT_SOURCE).odb build/%/abstract_lef.done FORCE
+	$(call inputs_hash,flow/scripts/abstract.tcl $(session) flow/$*.tcl $< build/$*/$*.lef,$(ABSTRACT_SOURCE))
+
 build/%/abstract.hash: build/%/$(ABSTRACT_SOURCE).odb FORCE
 	$(call inputs_hash,flow/scripts/abstract.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $<,$(ABSTRACT_SOURCE))
 
@@ -123,6 +126,12 @@ build/%/abstract.done: build/%/abstract.hash
 	done
 	touch $@
 
+# the same LEF with the antenna areas of the block's pins, which sign-off and the top's
+# integration read
+build/$(BLOCK)/$(BLOCK).antenna.lef: build/$(BLOCK)/antenna_lef.hash
+	LEVEL=$(BLOCK) VIEW=antenna $(OPENROAD) flow/scripts/abstract.tcl > build/$(BLOCK)/antenna_lef.log 2>&1 \
+	    || { tail -20 build/$(BLOCK)/antenna_lef.log; exit 1; }
+
 build/$(BLOCK)/$(BLOCK).lef: build/$(BLOCK)/abstract_lef.done ;
 build/$(BLOCK)/clock_latency.txt: build/$(BLOCK)/cts.odb ;
 build/$(BLOCK)/$(BLOCK)_ss.lib build/$(BLOCK)/$(BLOCK)_tt.lib build/$(BLOCK)/$(BLOCK)_ff.lib: build/$(BLOCK)/abstract.done ;
@@ -130,7 +139,7 @@ build/$(BLOCK)/$(BLOCK)_ss.lib build/$(BLOCK)/$(BLOCK)_tt.lib build/$(BLOCK)/$(B
 build/$(TOP)/floorplan.hash: build/$(BLOCK)/abstract_lef.done
 
 .PRECIOUS: build/%/synth.hash build/%/floorplan.hash build/%/pdn.hash build/%/global_place.hash build/%/scan.hash \
-    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash \
+    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash build/%/antenna_lef.hash \
     build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb build/%/place.odb \
     build/%/cts.odb build/%/global_route.odb build/%/route.odb build/%/spef.done build/%/eco.odb build/%/final.odb build/%/final.gds build/%/abstract.done build/%/abstract_lef.done
 
@@ -145,7 +154,7 @@ place-canceller: build/$(BLOCK)/place.odb
 cts-canceller: build/$(BLOCK)/cts.odb
 route-canceller: build/$(BLOCK)/route.odb
 final-canceller: build/$(BLOCK)/final.gds
-abstract-canceller: build/$(BLOCK)/abstract.done
+abstract-canceller: build/$(BLOCK)/abstract.done build/$(BLOCK)/$(BLOCK).antenna.lef
 
 .PHONY: synth-core floorplan-core pdn-core global-place-core scan-core place-core cts-core route-core final-core
 synth-core: build/$(TOP)/synth.v

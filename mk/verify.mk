@@ -31,7 +31,7 @@ ci-signoff:
 # the top on its synthesized netlist, timed with the canceller's views from that placement; a
 # session of the top's setup writes the run-time SRAM views that the top's configuration names
 ci-early:
-	$(MAKE) build/$(BLOCK)/global_place.odb build/$(BLOCK)/abstract.done build/$(BLOCK)/$(BLOCK).lef build/$(TOP)/synth.v \
+	$(MAKE) build/$(BLOCK)/global_place.odb build/$(BLOCK)/abstract.done build/$(BLOCK)/$(BLOCK).lef build/$(BLOCK)/$(BLOCK).antenna.lef build/$(TOP)/synth.v \
 	    TIMING_DRIVEN=0 ABSTRACT_SOURCE=global_place
 	$(SIGNOFF) signoff/exc_canceller.toml --early build/$(BLOCK)/global_place.odb -j $(SIGNOFF_CORES)
 	LEVEL=$(TOP) $(OPENROAD) flow/scripts/setup.tcl > build/$(TOP)/views.log 2>&1

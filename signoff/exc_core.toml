@@ -56,9 +56,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
 
+# the canceller's abstract with the antenna areas of its pins from its database
 [[macro]]
 name = "exc_canceller"
-lef = "build/exc_canceller/exc_canceller.lef"
+lef = "build/exc_canceller/exc_canceller.antenna.lef"
 lib = { ss_100C_1v60 = "build/exc_canceller/exc_canceller_ss.lib", tt_025C_1v80 = "build/exc_canceller/exc_canceller_tt.lib", ff_n40C_1v95 = "build/exc_canceller/exc_canceller_ff.lib" }
 gds = "build/exc_canceller/final.gds"
 

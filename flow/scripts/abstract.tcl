@@ -15,7 +15,7 @@ set ::timing_view 1
 if {$source_stage in {cts route final}} {
     set ::clock_tree_built 1
 }
-if {$::env(VIEW) ne "lef"} {
+if {$::env(VIEW) ni {lef antenna}} {
     read_constraints $sdc_func
     if {$source_stage eq "final"} {
         define_process_corner -ext_model_index 0 $rcx_rules($::env(VIEW))
@@ -70,6 +70,70 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {$::env(VIEW) eq "lef"} {
     set view $build_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $view
+} elseif {$::env(VIEW) eq "antenna"} {
+    # The abstract carries no antenna areas, so the LEF for sign-off and integration gets them
+    # from the database that the timing views come from: each input's gate area over the cells
+    # it drives, and each output's diffusion area from its driver, as the kit's cell LEF gives them.
+    set stream [open $cell_lef]
+    set antenna {}
+    set pin ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^MACRO (\S+)} $line match macro]} {
+            set pin ""
+        } elseif {[regexp {^\s+PIN (\S+)} $line match pin]} {
+        } elseif {$pin ne "" && [regexp {ANTENNA(GATE|DIFF)AREA\s+(\S+)\s*;} $line match kind area]} {
+            dict set antenna $macro/$pin $kind $area
+        }
+    }
+    close $stream
+    set stream [open $build_dir/$design.lef]
+    set text [read $stream]
+    close $stream
+    set annotated 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set gate 0.0
+        set diff 0.0
+        if {![llength [[$bterm getNet] getITerms]]} {
+            puts "[$bterm getName] reaches no cell"
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $antenna $key]} {
+                continue
+            }
+            if {[$iterm isInputSignal] && [dict exists $antenna $key GATE]} {
+                set gate [expr {$gate + [dict get $antenna $key GATE]}]
+            }
+            if {[$iterm isOutputSignal] && [dict exists $antenna $key DIFF]} {
+                set diff [expr {$diff + [dict get $antenna $key DIFF]}]
+            }
+        }
+        set lines ""
+        if {[$bterm getIoType] eq "INPUT" && $gate > 0} {
+            append lines [format "\n    ANTENNAGATEAREA %.4f ;" $gate]
+        }
+        if {[$bterm getIoType] eq "OUTPUT" && $diff > 0} {
+            append lines [format "\n    ANTENNADIFFAREA %.4f ;" $diff]
+        }
+        if {$lines eq ""} {
+            error "no antenna area for pin [$bterm getName]"
+        }
+        set header "\n  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;"
+        if {[string first $header $text] < 0} {
+            error "pin [$bterm getName] not found in $build_dir/$design.lef"
+        }
+        set text [string map [list $header "$header$lines"] $text]
+        incr annotated
+    }
+    set view $build_dir/$design.antenna.lef
+    set stream [open $view w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "antenna areas on $annotated pins"
 } else {
     set view $build_dir/${design}_$::env(VIEW).lib
     write_timing_model -library_name ${design}_$::env(VIEW) $view
@@ -77,7 +141,7 @@ if {$::env(VIEW) eq "lef"} {
 
 # The Liberty views leave out the supply pins, which write_timing_model gives as inputs, and
 # give the tied outputs their constant.
-if {$::env(VIEW) ne "lef"} {
+if {$::env(VIEW) ni {lef antenna}} {
     set stream [open $view]
     set text [read $stream]
     close $stream
