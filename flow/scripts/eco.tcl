@@ -147,11 +147,19 @@ if {[dict size $touched]} {
         if {!$failed} {
             break
         }
-        if {$attempt > 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output match inst_name pin_name]} {
+        # A net can also come out of an attempt broken (DRT-0206), and is routed again the same way.
+        if {$attempt <= 8 && [regexp {Pin (\S+)/(\S+) does not have access point} $output match inst_name pin_name]} {
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+            puts "eco: $inst_name/$pin_name has no access point, [$net getName] is routed again"
+        } elseif {$attempt <= 8 && [regexp {checkConnectivity break, net (\S+)} $output match net_name]} {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+            }
+            puts "eco: $net_name came out broken and is routed again"
+        } else {
             error $message
         }
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        puts "eco: $inst_name/$pin_name has no access point, [$net getName] is routed again"
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
