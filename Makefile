@@ -190,3 +190,4 @@ FORCE:
 # ---- other targets ----
 
 include mk/verify.mk
+include mk/converters.mk
