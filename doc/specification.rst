@@ -191,6 +191,8 @@ Partitions
 
 The canceller is hardened as exc_canceller, all in clk_smp. Its ports are the transmit and receive samples with the slot start, the cancelled output, the step size and control bits, its reset and its eight scan chains. Everything else is flat in exc_core. The top is timed with the canceller's Liberty views, and flat timing across both levels is a project check. The static IR-drop limit of 3% per rail is shared as 2% at exc_core and 1% inside exc_canceller, because the drops of the two levels add.
 
+The canceller's boundary is budgeted against the mean clock arrival at its own registers. Its inputs must be valid 0.30 of the period (3.60 ns) after that arrival at the latest and may change right after it, and its outputs are valid 0.60 of the period (7.20 ns) after it and change no earlier than that arrival. The canceller is closed to these budgets in its own runs. The top places, repairs and signs off against the canceller's final views (routed, extracted, one Liberty file per corner, each written in a session of its own), and make rebuilds the top from placement when their content changes.
+
 Floorplan
 ---------
 
@@ -206,11 +208,13 @@ The area follows from the starting utilization of 46%, counted as the standard c
    * - north edge
      - the four OFDM delay SRAMs in a row, port-0 edge facing south, ring and test pins in a channel near the middle
    * - west edge, below the north-west SRAM
-     - the two composite delay SRAMs turned so that port 0 faces east, then the STL and 1PPS pins in a window of about 300 um
+     - the two composite delay SRAMs, the upper one upright (port 0 facing south) and the lower one flipped (port 0 facing north), across a double channel that holds the registers of both port-0 edges
+   * - west edge, middle
+     - the STL and 1PPS pins in a window of 350 um
    * - south edge of the west arm
-     - two correlator SRAMs, port 0 facing north
+     - two correlator SRAMs, flipped so that port 0 faces north
    * - west edge of the notch, south end
-     - the third correlator SRAM, port 0 facing west into the arm
+     - the third correlator SRAM, upright over the second across a double channel, port 0 facing south
    * - elbow, north-west of the notch corner
      - exc_canceller, one corner at the notch corner
    * - along the north edge of the notch
@@ -220,7 +224,7 @@ The area follows from the starting utilization of 46%, counted as the standard c
    * - west arm, middle
      - STL FIFO beside its pins, correlator logic
 
-Channels between macros are at least 60 um wide and carry soft placement blockages. SRAM read data is registered beside each macro and crosses the arms in pipeline stages whose latency the delay arithmetic absorbs.
+Every SRAM is upright or flipped (R0, MX, MY or R180). Turned by 90 degrees, an SRAM's met4 pins lie on upright edges, where the router could not reach them cleanly (run signoff-core-1). Channels between macros are at least 60 um wide, and those up to 100 um carry soft placement blockages. SRAM read data is registered beside each macro and crosses the arms in pipeline stages whose latency the delay arithmetic absorbs.
 
 Clock structure
 ---------------
