@@ -15,11 +15,35 @@ set ::timing_view 1
 if {$source_stage in {cts route final}} {
     set ::clock_tree_built 1
 }
+# Nothing may be timed before write_timing_model: after a timing update with the SDC's output
+# loads the model kept their delay in its clock-to-output (48 ps at ss), and the port budgets
+# time the design to find the mean clock arrival. The views therefore read the SDC's clocks,
+# case analysis and derates alone, which is the SDC up to its port budgets without set_load.
+proc read_view_constraints {sdc} {
+    global view_dir
+    set stream [open $sdc]
+    set text [read $stream]
+    close $stream
+    set budgets [string first "\nsource /opt/signoff/sdc.tcl" $text]
+    if {$budgets < 0} {
+        error "$sdc: the port budgets were not found"
+    }
+    set text [string range $text 0 $budgets]
+    regsub -all -line {^set_load .*$} $text "" text
+    set view_sdc $view_dir/timing_view.sdc
+    set stream [open $view_sdc w]
+    puts -nonewline $stream $text
+    close $stream
+    read_constraints $view_sdc
+}
+
 if {$::env(VIEW) ni {lef antenna}} {
-    read_constraints $sdc_func
+    read_view_constraints $sdc_func
     if {$source_stage eq "final"} {
-        define_process_corner -ext_model_index 0 $rcx_rules($::env(VIEW))
-        extract_parasitics -ext_model_file $rcx_rules($::env(VIEW))
+        # the finish stage's extraction of the final routes
+        # In-session extraction fills the database only: the views were timed without wires
+        # (0.016 pF on clk_smp against 0.131 pF extracted).
+        read_spef $build_dir/final_spef/$::env(VIEW).spef
     } elseif {$source_stage in {route}} {
         estimate_parasitics -global_routing
     } else {

@@ -48,3 +48,14 @@ foreach inst [$block getInsts] {
     }
 }
 write_verilog -remove_cells $physical_masters $build_dir/final.v
+
+# Parasitics of the final routes, one extraction a corner, for the timing views and the hand-off.
+# The extraction stage's parasitics, which the ECO read, predate the ECO's changes. Extraction
+# drops the router's patches from the database in memory, so it comes after the database is written.
+set spef_dir $build_dir/final_spef
+file mkdir $spef_dir
+foreach corner $corners {
+    define_process_corner -ext_model_index 0 $rcx_rules($corner)
+    extract_parasitics -ext_model_file $rcx_rules($corner)
+    write_spef $spef_dir/$corner.spef
+}
