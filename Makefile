@@ -191,3 +191,4 @@ FORCE:
 
 include mk/verify.mk
 include mk/converters.mk
+include mk/views.mk

@@ -270,7 +270,7 @@ proc rebase_spef {source target instance converter_pins} {
     close $output
 }
 
-set spef [need $source_dir/exc_core/spef/$corner.spef]
+set spef [need $source_dir/exc_core/final_spef/$corner.spef]
 if {$design eq "exc_converter_bench"} {
     set converter_pins {}
     foreach pin [get_pins {u_adc/adc_data* u_dac/dac_*}] {

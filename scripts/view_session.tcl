@@ -1,0 +1,88 @@
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc need {path} {
+    if {![file readable $path]} {
+        error "missing file: $path"
+    }
+    return $path
+}
+
+source flow/sky130hd.tcl
+set level [setting LEVEL exc_canceller]
+set corner [setting CORNER ""]
+set source_dir [setting SOURCE build]
+set views_dir [setting VIEWS build/views]
+set out_dir $views_dir/$level
+file mkdir $out_dir
+
+read_db [need $source_dir/$level/final.odb]
+set block [ord::get_db_block]
+if {$corner eq ""} {
+    return
+}
+if {$corner ni $corners} {
+    error "unknown corner $corner"
+}
+
+# libraries of the one corner
+# The SRAMs have a typical view only. The canceller is read by its own hand-off view of the
+# same corner, so the top's views and SDC follow the canceller's views.
+read_liberty [need $cell_liberty($corner)]
+set macro_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict set macro_masters [$master getName] 1
+    }
+}
+foreach master [dict keys $macro_masters] {
+    if {[string match sky130_sram_* $master]} {
+        read_liberty [need $sram_dir/lib/${master}_TT_1p8V_25C.lib]
+    } else {
+        read_liberty [need $views_dir/$master/${master}_$corner.lib]
+    }
+}
+
+# parasitics of the final routes, from the finish stage
+read_spef [need $source_dir/$level/final_spef/$corner.spef]
+
+# Every net that has a load must have parasitics. Drivers without a load (the tree's dummy
+# loads, unread inputs) are left out.
+proc wire_loads {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [sta::get_port_pin [get_ports $name]]
+    }
+    set count 0
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            incr count [expr {[[$edges next] role] eq "wire"}]
+        }
+        $edges finish
+    }
+    return $count
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set lines [split [sta::redirect_string_end] "\n"]
+set partial_line [lsearch -regexp $lines {^Found \d+ partially}]
+if {$partial_line < 0 || ![regexp {^Found (\d+)} [lindex $lines $partial_line] -> partial]} {
+    error "no annotation summary from report_parasitic_annotation"
+}
+set unannotated {}
+foreach line [lrange $lines 0 $partial_line] {
+    if {[regexp {^ (\S+)$} $line -> name] && [wire_loads $name]} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated] || $partial} {
+    error "$level $corner: [llength $unannotated] loaded nets without parasitics\
+        ([lrange $unannotated 0 9]), $partial partly annotated"
+}
