@@ -123,8 +123,12 @@ if {[dict size $touched]} {
     foreach inst $fixed {
         $inst setPlacementStatus LOCKED
     }
+    # New cells keep a site free on each side, so that the routed neighbours' pins keep their
+    # access points (without it the router stopped on DRT-1231 beside the new leaf buffers).
+    set_placement_padding -global -left 1 -right 1
     set_placement_padding -masters $tie_cell -left 1 -right 1
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }
@@ -140,12 +144,23 @@ if {[dict size $touched]} {
     # The router can stop on a pin without an access point on a net next to the changes
     # (DRT-1231). That net loses its wires too, and the routing starts again.
     set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1]
+    # The router names a broken net on standard output, outside the logger, so the stage's own
+    # log is read for it as well.
+    set log_file $build_dir/eco.log
     for {set attempt 1} {1} {incr attempt} {
+        set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set output [utl::teeStringEnd]
         if {!$failed} {
             break
+        }
+        flush stdout
+        if {[file exists $log_file]} {
+            set stream [open $log_file]
+            seek $stream $log_start
+            append output [read $stream]
+            close $stream
         }
         # A net can also come out of an attempt broken (DRT-0206), and is routed again the same way.
         if {$attempt <= 8 && [regexp {Pin (\S+)/(\S+) does not have access point} $output match inst_name pin_name]} {
