@@ -97,6 +97,10 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [tech_lef, cell_lef, *macro_lefs]
 lefdef.read_lef_with_def = False
+# Every cell of the DEF stays an empty placeholder that the GDS files fill. An SRAM LEF has no
+# FOREIGN statement, and by default the reader then drew the LEF's pins and obstructions as the
+# macro's layout, which the kit's GDS could no longer replace.
+lefdef.macro_resolution_mode = 2
 lefdef.produce_placement_blockages = False
 lefdef.produce_regions = False
 via_prefix = lefdef.via_cellname_prefix
