@@ -187,7 +187,7 @@ The write of w_c uses the read register that the FIR loaded in cycle k_c, so one
 
 The error of pass n reaches its first coefficient, w_0, in cycle 1 of pass n+1 (slot cycle 57), eight cycles after the last product is registered in cycle 49. The loop tolerates at most nine, and an assertion in exc_canceller checks the distance at every update of w_0 in every simulation.
 
-slot_start must come every 56 cycles once the first one has been given. If it does not come in slot cycle 55, the canceller stops at the end of the slot and waits. The next pass then does not adapt, because the update of w_0 was started in slot cycle 54 on the assumption that the next slot follows at once. The history is still written. A slot_start before slot cycle 55 of a running pass is not allowed, and a second assertion reports it.
+slot_start must come every 56 cycles once the first one has been given. If it does not come in slot cycle 55, the canceller stops at the end of the slot and waits. The next pass then does not adapt, because the update of w_0 was started in slot cycle 54 on the assumption that the next slot follows at once. The history is still written. A slot_start before slot cycle 55 of a running pass is not allowed, and a second assertion reports it. Registers start from any state, so both assertions are checked only from the first clk_smp edge that sees rst_smp_n low.
 
 Structure
 ---------
@@ -271,8 +271,14 @@ The unit testbench in tests/unit/canceller drives exc_canceller with vectors fro
    * - converge
      - 1,200
      - echo formed by a fixed 40-tap complex FIR of the transmit signal plus noise of up to 8 LSB, step 3. The mean error power of the last 200 slots must be at least 20 dB below that of the first 200.
+   * - wrong_slot
+     - 8
+     - a reset, seven passes with slot_start every 56 cycles, then a slot_start in slot cycle 30. The case passes only if the first assertion to fail is the slot_start assertion, at that slot_start.
+   * - random_start
+     - 62
+     - registers from a random start (seeds 1, 2 and 3) and from all ones, 40 slot_start pulses at random intervals before the first reset, then passes with a late slot_start and a reset in slot cycle 53 followed by a slot_start in the first cycle after release. No assertion may fail.
 
-``make -C tests/unit/canceller`` builds the testbench with Verilator and runs both cases. It ends with CANCELLER UNIT TEST PASS or CANCELLER UNIT TEST FAIL and exits non-zero on failure. At TAPS = 32 it reported:
+The last two cases run in a testbench of their own (schedule_tb), which checks the assertions rather than the outputs. ``make -C tests/unit/canceller`` builds both testbenches with Verilator and runs every case. It ends with CANCELLER UNIT TEST PASS or CANCELLER UNIT TEST FAIL and exits non-zero on failure. At TAPS = 32 it reported:
 
 ::
 
@@ -281,7 +287,14 @@ The unit testbench in tests/unit/canceller drives exc_canceller with vectors fro
    error power 1705900884 over the first 200 slots, 11993 over the last 200 (51.5 dB)
    1200 errors compared bit-exactly
    case converge: PASS
+   case wrong_slot: PASS (slot_start assertion fired)
+   case random_start seed1: PASS
+   case random_start seed2: PASS
+   case random_start seed3: PASS
+   case random_start ones: PASS
    CANCELLER UNIT TEST PASS
+
+On a copy of the RTL without the slot_start assertion, wrong_slot failed. On the RTL as it was before the assertions were qualified by the first reset, random_start failed from every start, with the slot_start or the update assertion firing before the reset.
 
 The same testbench also passed at TAPS = 40, 47 and 48, on copies of the RTL with the default changed and with vectors from ``make_cases.py --taps N``.
 

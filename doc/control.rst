@@ -339,6 +339,6 @@ tests/unit/control/run.sh builds both testbenches with Icarus Verilog and runs t
    * - Test
      - What it checks
    * - stl_fifo
-     - Every word taken is the next one written, with no replay and no loss except across a reset. The FIFO fills to exactly 16 words and stl_ready stays low while it is full. Pops on an empty FIFO do nothing. rst_smp_n alone, rst_stl_n alone and both together are applied 90 times in mid-traffic with words in the FIFO, at random phases and with pulses from 0.1 ns to about 170 ns. stl_ready is low from the third clk_stl edge of each reset and rises only after both sides are released, and the first cycle with stl_ready high transfers a word. No word from before a reset is taken after it. The sequence check counts every injected gap once, counts nothing across resets and saturates at 65,535.
+     - Every word taken is the next one written, with no replay and no loss except across a reset. The FIFO fills to exactly 16 words and stl_ready stays low while it is full. Pops on an empty FIFO do nothing. rst_smp_n alone, rst_stl_n alone and both together are applied 90 times in mid-traffic with words in the FIFO, at random phases and with pulses from 0.1 ns to about 170 ns. stl_ready is low from the third clk_stl edge of each reset and rises only after both sides are released, and the first cycle with stl_ready high transfers a word. No word from before a reset is taken after it. The sequence check counts every injected gap once and counts nothing across resets. It is then driven to saturation in directed steps, with every word after the first a mismatch: to 64,999, to 65,534, to 65,535 with a single word, then 200 more mismatches and 50 matching words with the count held at 65,535, and rst_smp_n clears it to 0. The model's count must match at each step, and a monitor fails the test if sequence_errors ever falls without rst_smp_n or rises by more than one in a cycle. On a copy of the RTL without the saturation, the count wrapped to 0 and the test failed.
    * - ring
      - Every byte leaves exactly 16 cycles after it arrived and unchanged, except the acknowledge and error bits of served headers and the data bytes of served reads. Every register is written and read back, with the clamps, read-only and unmapped addresses, and the register outputs follow a model at every cycle. Back-to-back frames with gaps of 7 to 17 cycles are served or refused by the 16-cycle rule, and a refused frame has no effect. Bursts of 5, 7 and 12 valid bytes are not served. rst_smp_n is swept over a frame in 1.9 ns steps from 12 cycles before its header to 24 cycles after it, with pulses ending anywhere up to and past the moment the header leaves, and the acknowledge bit must equal the number of accesses made for the frame. rst_ring_n alone is swept over a served write, and is released inside continuous traffic of other nodes whose bytes look like headers for node 5, and no access is made that no frame asked for. Both resets are also applied at random over mixed traffic.

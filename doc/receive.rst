@@ -285,7 +285,7 @@ Every cycle with err_valid high is one cancelled sample. RX_COUNT counts them fr
 Verification
 ------------
 
-The unit tests run with ``make -C tests/unit/receive`` against the cases that ``tests/unit/receive/generate_cases.py`` writes from the model into tests/cases/receive/. The front-end bench runs exc_rx_front in Icarus with its own frame sequencer over 521 reads, with a noisy two-tone signal and full-scale fs/4 stretches in every phase. It asserts rst_adc_n once at an arbitrary edge and once so that the first decimation meets the first reload, and asserts rst_smp_n and restarts the frames 13 clk_adc cycles later in the slot. Every rx_valid must equal the model's, and every valid sample must equal the uninterrupted filter output. The correlator bench runs exc_corr in Verilator with the SRAM models for 11,800 frames of noise with cyclic prefixes at lags 64 and 100. It checks the outputs, z(n) and the sum every frame through a lag change, a write of the same lag in the cycle where it is sampled, a gap of seven invalid samples and a disable, and four 1PPS stamps.
+The unit tests run with ``make -C tests/unit/receive`` against the cases that ``tests/unit/receive/generate_cases.py`` writes from the model into tests/cases/receive/. The front-end bench runs exc_rx_front in Icarus with its own frame sequencer over 521 reads, with a noisy two-tone signal and full-scale fs/4 stretches in every phase. It asserts rst_adc_n once at an arbitrary edge and once so that the first decimation meets the first reload, and asserts rst_smp_n and restarts the frames 13 clk_adc cycles later in the slot. Every rx_valid must equal the model's, and every valid sample must equal the uninterrupted filter output. The correlator bench runs exc_corr in Verilator with the SRAM models for 11,800 frames of noise with cyclic prefixes at lags 64 and 100. It checks the outputs, z(n) and the sum every frame through a lag change, a write of the same lag in the cycle where it is sampled, a gap of seven invalid samples and a disable, and four 1PPS stamps. A second case (corr_long) runs 9,330 frames at the largest lag, 2,048, with a cyclic prefix copied 2,048 samples on in each epoch. It completes one window at that lag, asserts rst_smp_n in frame cycle 70 of frame 5,000, in the middle of the next window, and completes a whole window after the reset, whose products may use only history written since the reset.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,9 @@ The unit tests run with ``make -C tests/unit/receive`` against the cases that ``
      - 521 reads, 485 valid, 0 mismatches
    * - exc_corr
      - 11,800 frames, 5 windows, 4 1PPS stamps, 0 mismatches
+   * - exc_corr, corr_long
+     - 9,330 frames, a window at lag 2,048 before and after rst_smp_n, 4 1PPS stamps, 0 mismatches
    * - exc_corr in Icarus (``make -C tests/unit/receive four-state``)
      - same result, with unknown err_i and err_q driven on every invalid sample
 
-The five peaks fall within three samples of the ends of the copies, where the halfband's reach spreads the top of the correlation. The tests do not cover rst_smp_n in the middle of a correlation, which is left to the exc_core testbench.
+The five peaks fall within three samples of the ends of the copies, where the halfband's reach spreads the top of the correlation, and both peaks of corr_long two samples before them. corr_long failed on a copy of the RTL whose first read address ignored bit 11 of the lag, and on a copy whose history count was not reset by rst_smp_n, while the first case passed on both.

@@ -409,4 +409,26 @@ Verification
      - 1,085
      - DELAY_FM 1,023 and DELAY_OFDM 1,000 with the same impulses
 
-Verilator runs all three cases. Icarus runs impulse16 once in four-state logic, in which the unwritten SRAM words are unknown, and shows that none reaches the DAC port. The runner takes about 15 s and ends with ``PASS transmit unit test`` or a FAIL line.
+Verilator runs all three cases. Icarus runs impulse16 once in four-state logic, in which the unwritten SRAM words are unknown, and shows that none reaches the DAC port.
+
+CORDIC held active
+~~~~~~~~~~~~~~~~~~
+
+The runner then proves, with ``tests/unit/transmit/proof/run.sh``, that no output changes when the CORDIC's active flag, once set, is held instead of cleared after stage 15 (the condition ``active`` inverted in the logic of active alone, as the mutants check forms it). Such a CORDIC goes on rotating after its sixteenth stage until the next start reloads it. No test can show this, because the interpolator takes the carrier only in frame cycle 71, the cycle after the last stage. The script writes the changed module (exc_cordic_mutant) from rtl/exc_cordic.v and fails if the statement it changes is not found. Two proofs follow, both from a start of zeros with rst_smp_n and every other input free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Design and property
+     - Method
+   * - carrier_pair
+     - exc_frame and exc_mod, with exc_cordic_mutant beside u_cordic on the same start, phase and level. The phase accumulator and the clk_adc toggle are left free. Whenever insert is high, both give the same cosine and sine.
+     - SymbiYosys, k-induction of depth 4 (Yosys SMT-BMC with Yices), with the frame schedule and the equality of both rotations while u_cordic is active as further assertions. The script checks that every register left in the proof is clocked by clk_smp and that no latch is left.
+   * - carrier_reads
+     - exc_mod with the CORDIC outputs taken from a free carrier, against exc_mod with that carrier replaced by zero whenever insert is low. DAC outputs equal in every cycle.
+     - Yosys miter with clk2fflogic, so that the clocks and the clock gates' latches are free signals, then ABC dprove, which must report the networks equivalent.
+
+Together they cover the whole design. While the registers outside the CORDIC are equal in both designs, both CORDICs get the same start, phase and level, so the mutant design's CORDIC steps as the one that carrier_pair places beside the original. Its carrier then equals the original's whenever insert is high, carrier_reads shows that nothing reads it while insert is low, and the registers stay equal in the next cycle. The CORDIC reaches the other units only through exc_mod's DAC port.
+
+On a CORDIC that ends its rotation one stage early (active cleared at stage 14), carrier_pair failed. With the stand-in that masks the carrier while insert is high instead of low, carrier_reads gave no proof. Both proofs take about 10 s. The runner takes about 35 s in all and ends with ``PASS transmit unit test`` or a FAIL line.

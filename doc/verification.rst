@@ -16,7 +16,7 @@ clk_smp runs at the period given by +period_ns (11.997 ns). clk_adc toggles on e
    * - Part
      - Function
    * - STL source
-     - Paced mode presents one word a frame between frame cycles 20 and 70 of the previous frame, so the bench knows the frame that takes each word. Burst mode keeps stl_valid high. Sequence numbers can be skipped on request, and jump by 1,000 across a reset so that a replayed or lost word shows in SEQUENCE_ERRORS. stl_data and stl_valid change 8.8 ns after the clk_stl edge (the STL input delay of the timing targets), after the falling edge, so a word register that captured on the wrong edge would hold the previous word or none.
+     - Paced mode presents one word a frame between frame cycles 20 and 70 of the previous frame, so the bench knows the frame that takes each word. Burst mode keeps stl_valid high. Edge mode presents each word so that it is transferred on the last clk_stl edge that lies at least 8 clk_smp cycles before frame cycle 0 of its frame. Because the clk_stl phase moves 0.336 ns a frame against clk_smp, 48 frames sweep the whole clk_stl period. Sequence numbers can be skipped on request, and jump by 1,000 across a reset so that a replayed or lost word shows in SEQUENCE_ERRORS. stl_data and stl_valid change 8.8 ns after the clk_stl edge (the STL input delay of the timing targets), after the falling edge, so a word register that captured on the wrong edge would hold the previous word or none.
    * - Ring master
      - Sends six-byte frames with one idle cycle between them, to node 5 and to other nodes, and collects each returned frame by its header. Bursts of four to eight bytes can be sent in place of a frame.
    * - ADC source
@@ -60,8 +60,8 @@ Runs
      - paced FM and OFDM at DEVIATION 0xFFFF, INJECTION 0xFFFF and FM_LEVEL 0xC000, all set while the lines are muted
      - DAC samples of frames 0 to 180 equal the transmit model, and each of the four DAC values of a frame reaches both 32,767 and -32,768, so the interpolator input and the odd DAC sample saturate.
    * - fifo
-     - no traffic, then one word a frame landing 9.2 cycles or more before frame cycle 0, two skipped sequence numbers, a burst, a drain
-     - UNDERFLOW_COUNT counts every empty frame and none while each word arrives 8 cycles early, SEQUENCE_ERRORS counts exactly the two skips, the FIFO takes 16 words plus one a frame when full, and the underflow count equals frames started less words accepted after the drain.
+     - no traffic, then one word a frame landing 9.2 cycles or more before frame cycle 0, two skipped sequence numbers, a drain, then 100 words each transferred on the last clk_stl edge at least 8 clk_smp cycles before frame cycle 0 of its frame, a burst, a drain
+     - UNDERFLOW_COUNT counts every empty frame and none while each word arrives 8 cycles early, SEQUENCE_ERRORS counts exactly the two skips, no underflow in the 100 frames at the edge, with the nearest word within 0.05 cycles of 8 cycles, the FIFO takes 16 words plus one a frame when full, and the underflow count equals frames started less words accepted after the drain.
    * - ring
      - reads and writes of every register, the delays and CORR_LAG written with one bit set at a time
      - Reset values, bits kept and ignored, DELAY below 16 stored as 16 and every one-bit value from 16 up kept, CORR_LAG 0 stored as 1, every one-bit value kept, 2,048 plus any one lower bit and 4,095 stored as 2,048, error bit and no change on writes to read-only and unmapped addresses, 0 and the error bit on unmapped reads, frames for the other 31 nodes acting on nothing, back-to-back frames (the second and third refused and unchanged, the fourth, 21 cycles after the first, served), reads between other nodes' frames, bursts of four, five, seven and eight bytes not served and unchanged.
@@ -121,7 +121,7 @@ Review findings
 Results
 -------
 
-The figures below come from the bench as ``signoff run signoff/exc_core.toml --only bench`` builds it (Verilator with ``--timing --timescale 1ns/1ps``), each run started from the project's root with ``+test=NAME +period_ns=11.997``, one at a time.
+The figures below come from the bench step of ``signoff run signoff/exc_core.toml --only lock,design,bench,coverage,mutants -j 4`` (Verilator with ``--timing --timescale 1ns/1ps``), each run started from the project's root with ``+test=NAME +period_ns=11.997``. The seconds are each run's own wall time.
 
 .. list-table::
    :header-rows: 1
@@ -135,27 +135,27 @@ The figures below come from the bench as ``signoff run signoff/exc_core.toml --o
      - 50,829
      - 104,675
      - pass
-     - 1.7
+     - 1.6
    * - latency
      - 527,549
      - 1,087,948
      - pass
-     - 16.9
+     - 16.3
    * - canceller
      - 73,295
      - 150,926
      - pass
-     - 2.6
+     - 2.4
    * - fifo
-     - 22,589
-     - 46,436
+     - 34,909
+     - 71,805
      - pass
-     - 0.8
+     - 1.0
    * - ring
      - 15,917
      - 33,801
      - pass
-     - 0.6
+     - 0.5
    * - pps
      - 3,834
      - 7,905
@@ -175,7 +175,7 @@ The figures below come from the bench as ``signoff run signoff/exc_core.toml --o
      - 76,463
      - 157,449
      - pass
-     - 2.6
+     - 2.2
    * - reset_ring
      - 5,195
      - 10,603
@@ -184,10 +184,12 @@ The figures below come from the bench as ``signoff run signoff/exc_core.toml --o
 
 The workload run measures 56 cycles per transmit sample (903 DAC strobes, every interval 56) and 56 cycles per receive sample (537 samples of RX_COUNT in 30,080 cycles). The core simulates at about 30,000 clk_smp cycles a second, most of it in the canceller's per-bit read multiplexers, so the eleven runs take about 20 to 23 seconds together, one at a time (runs/coverage.rst). The latency run alone needs 2,063 frames before a delay of 2,047 is unmuted and a full window of 2,160 correlator samples after the lag change, which is why it holds the mute and correlator checks as well.
 
+In the fifo run the 100 words at the edge were transferred 8.008 to 9.331 cycles before frame cycle 0 of their frames, and none missed its frame. On copies of the bench with that lead set to 6, 5, 4 and 3 cycles every word still made its frame, and at 2 cycles the underflow check failed, so the 8-cycle rule holds with about five cycles to spare.
+
 Mutants
 -------
 
-``signoff run signoff/exc_core.toml --only bench,mutants -j 6`` catches 29 of the 30 mutants drawn over all modules (one more was proved equivalent and replaced) and 19 of the 20 drawn in control logic. Two survive.
+``signoff run signoff/exc_core.toml --only lock,design,bench,coverage,mutants -j 4`` catches 29 of the 30 mutants drawn over all modules (one more was proved equivalent and replaced) and 19 of the 20 drawn in control logic. Two survive. The same run covers 100% of the lines (1,065 of 1,065) and 98.7% of the branches (457 of 463).
 
 .. list-table::
    :header-rows: 1
@@ -195,16 +197,15 @@ Mutants
    * - Mutant
      - Why no run catches it
    * - exc_cordic, the condition that keeps ``active`` set inverted
-     - The CORDIC then goes on rotating after its sixteenth stage. The interpolator takes the carrier only in the cycle after that stage, and every start reloads the rotation, so no output changes. The proof gave no verdict within its time limit, and every run passes with the mutant on, the workload with the DAC compared bit for bit in all four quadrants.
+     - The CORDIC then goes on rotating after its sixteenth stage. The interpolator takes the carrier only in the cycle after that stage, and every start reloads the rotation, so no output changes. The mutants check's own proof gave no verdict within its time limit. The transmit unit test proves the mutant equivalent at exc_mod's outputs from a start of zeros under any inputs (Transmit path, Verification).
    * - exc_stl_fifo, saturation of SEQUENCE_ERRORS
-     - The count saturates only after 65,535 mismatches, and at most one word is taken a frame, so a run would need 65,535 frames (about four minutes of simulation).
+     - Without the saturation the count wraps to 0 after 65,535 mismatches. At most one word is taken a frame, so a run would need 65,535 frames (about four minutes of simulation). The control unit test drives the count to saturation on exc_stl_fifo and fails on this change.
 
 Not covered
 -----------
 
-- A correlator window at lag 2048 itself, and a correlator window after rst_smp_n. Each needs another 2,300 frames or more (about 9 seconds), so the correlator is checked only after the lag change in the latency run.
-- The FIFO rule of 8 cycles is checked with words that land 9.2 cycles or more before frame cycle 0, not at the boundary.
-- Saturation of UNDERFLOW_COUNT and SEQUENCE_ERRORS at 65,535, which needs more frames than the time budget allows.
+- At the top level, a correlator window at lag 2048 itself and a correlator window after rst_smp_n. Each needs another 2,300 frames or more (about 9 seconds), more than the runs together may take, so the correlator is checked here only after the lag change in the latency run. The receive unit test checks both on exc_corr (case corr_long).
+- Saturation of UNDERFLOW_COUNT at 65,535, and of SEQUENCE_ERRORS at the top level, which need 65,535 frames. The control unit test drives SEQUENCE_ERRORS to saturation on exc_stl_fifo.
 - Scan shift (scan_en at 1), which the scan shift simulation covers. test_mode is checked with scan_en at 0 in the reset_ring run only.
 
 Four-state simulation

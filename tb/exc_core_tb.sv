@@ -362,6 +362,9 @@ module exc_core_tb;
     localparam int STL_OFF = 0;
     localparam int STL_PACED = 1;
     localparam int STL_BURST = 2;
+    localparam int STL_EDGE = 3;
+    localparam real STL_PERIOD_NS = 16.0;
+    localparam real FIFO_LEAD_CYCLES = 8.0;
     int stl_mode = STL_OFF;
     int paced_low = 20;
     int paced_high = 70;
@@ -375,6 +378,9 @@ module exc_core_tb;
     int stl_pushed_frame = -1;
     int stl_late = 0;
     longint stl_last_accept_edge = 0;
+    int edge_words = 0;
+    real edge_lead_least = 1.0e9;
+    real edge_lead_most = 0.0;
     int impulse_comp [MAXF];
     int impulse_ofdm_i [MAXF];
     int impulse_ofdm_q [MAXF];
@@ -402,6 +408,11 @@ module exc_core_tb;
         return {16'(composite), 16'(ofdm_i), 16'(ofdm_q)};
     endfunction
 
+    // time of the clk_smp edge that starts frame cycle 0 of a frame
+    function automatic real frame_start_ns(input int frame);
+        return smp_low_ns + real'(frame0_edge + longint'(frame) * FRAME - 1) * period_ns;
+    endfunction
+
     logic [63:0] source_data = 64'd0;
     logic        source_valid = 1'b0;
 
@@ -417,6 +428,19 @@ module exc_core_tb;
                 if (!(frames_on && cur_frame + 1 == stl_target && cur_fc <= paced_accept_limit)) begin
                     stl_late++;
                     $display("STL word for frame %0d accepted in frame %0d cycle %0d", stl_target, cur_frame, cur_fc);
+                end
+            end
+            if (stl_mode == STL_EDGE) begin
+                real lead;
+                lead = (frame_start_ns(stl_target) - $realtime) / period_ns;
+                edge_words++;
+                if (lead < edge_lead_least)
+                    edge_lead_least = lead;
+                if (lead > edge_lead_most)
+                    edge_lead_most = lead;
+                if (lead < FIFO_LEAD_CYCLES) begin
+                    stl_late++;
+                    $display("STL word for frame %0d accepted %0.3f cycles before its frame cycle 0", stl_target, lead);
                 end
             end
         end
@@ -436,6 +460,15 @@ module exc_core_tb;
                     seq_skip_request--;
                     seq_next++;
                 end
+                stl_target = cur_frame + 1;
+                stl_pushed_frame = cur_frame + 1;
+                source_data <= {word_content(stl_target), 16'(seq_next)};
+                source_valid <= 1'b1;
+                seq_next++;
+            end else if (stl_mode == STL_EDGE && frames_on && stl_pushed_frame != cur_frame + 1
+                         && frame_start_ns(cur_frame + 1) - ($realtime + STL_PERIOD_NS) >= FIFO_LEAD_CYCLES * period_ns
+                         && frame_start_ns(cur_frame + 1) - ($realtime + 2.0 * STL_PERIOD_NS) < FIFO_LEAD_CYCLES * period_ns) begin
+                // transferred on the next clk_stl edge, the last one at least 8 cycles before frame cycle 0
                 stl_target = cur_frame + 1;
                 stl_pushed_frame = cur_frame + 1;
                 source_data <= {word_content(stl_target), 16'(seq_next)};
@@ -1238,20 +1271,37 @@ module exc_core_tb;
         wait_frame(125);
         reg_expect(REG_SEQUENCE, 32'd2, "SEQUENCE_ERRORS after two skipped numbers");
 
+        // The rule at its edge, where the clk_stl phase moves 0.336 ns a frame, so 100 frames sweep it
+        // twice. A late word adds one underflow, and every later word then finds the previous one
+        // waiting, so the FIFO is drained and the count read before the first word at the edge.
+        wait_frame(126);
+        stl_mode = STL_OFF;
+        wait_frame(128, 1);
+        stl_mode = STL_EDGE;
+        read_underflow_window(value, low, high);
+        check(low == high, "UNDERFLOW_COUNT read within one frame before the first word at the edge");
+        wait_frame(228);
+        $display("%0d words transferred %0.3f to %0.3f cycles before frame cycle 0 of their frame",
+                 edge_words, edge_lead_least, edge_lead_most);
+        reg_expect(REG_UNDERFLOW, 32'(value), "UNDERFLOW_COUNT with every word on the last clk_stl edge 8 cycles before frame cycle 0");
+        check(stl_late == 0, "every word transferred at least 8 cycles before frame cycle 0 of its frame");
+        check(edge_words >= 96 && edge_lead_least < FIFO_LEAD_CYCLES + 0.05, "words within 0.05 cycles of the 8-cycle edge");
+        reg_expect(REG_SEQUENCE, 32'd2, "SEQUENCE_ERRORS after the words at the edge");
+
         // full: the FIFO holds 16 words and refuses the rest
         stl_mode = STL_OFF;
-        wait_frame(130, 10);
+        wait_frame(240, 10);
         accepted_start = stl_accepted;
         stl_mode = STL_BURST;
-        wait_frame(133, 5);
+        wait_frame(243, 5);
         frame_full = 3;
         accepted_full = stl_accepted - accepted_start;
         $display("burst took %0d words in 3 frames", accepted_full);
         check(accepted_full >= 16 + frame_full - 2 && accepted_full <= 16 + frame_full, "the FIFO takes 16 words and one a frame after that");
-        wait_frame(160);
+        wait_frame(270);
         reg_expect(REG_SEQUENCE, 32'd2, "SEQUENCE_ERRORS unchanged with the FIFO full");
         stl_mode = STL_OFF;
-        wait_frame(200);
+        wait_frame(310);
         read_underflow_window(value, low, high);
         $display("UNDERFLOW_COUNT %0d, %0d words in %0d to %0d frames", value, stl_accepted, low, high);
         check(value >= low - 1 - stl_accepted && value <= high - stl_accepted, "frames with no word each count one underflow");

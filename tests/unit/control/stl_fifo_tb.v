@@ -114,6 +114,7 @@ module stl_fifo_tb;
     // producer
 
     integer produce_percent = 100;
+    integer produce_limit = -1;
     integer sequence_step = 1;
 
     always @(posedge clk_stl) begin
@@ -158,10 +159,12 @@ module stl_fifo_tb;
                 fail("more than 16 words accepted");
             if (first_after_release)
                 first_transfers = first_transfers + 1;
+            if (produce_limit > 0)
+                produce_limit = produce_limit - 1;
         end
         first_after_release = 0;
 
-        stl_valid <= (($urandom(seed) % 100) < produce_percent);
+        stl_valid <= produce_limit != 0 && (($urandom(seed) % 100) < produce_percent);
         stl_data <= {next_id[31:0], 16'd0, next_sequence[15:0]};
     end
 
@@ -218,12 +221,49 @@ module stl_fifo_tb;
         rd_pop <= (($urandom(seed) % 100) < pop_percent);
     end
 
+    // SEQUENCE_ERRORS moves up by one at a time and falls only with rst_smp_n
+    integer previous_errors = 0;
+
+    always @(posedge clk_smp) begin
+        if (!rst_smp_n) begin
+            previous_errors = 0;
+        end else begin
+            if (sequence_errors < previous_errors)
+                fail("sequence_errors fell without rst_smp_n");
+            if (sequence_errors > previous_errors + 1)
+                fail("sequence_errors rose by more than one in a cycle");
+            previous_errors = sequence_errors;
+        end
+    end
+
     task wait_stl(input integer cycles);
         repeat (cycles) @(posedge clk_stl);
     endtask
 
     task wait_smp(input integer cycles);
         repeat (cycles) @(posedge clk_smp);
+    endtask
+
+    // a given number of words, then a wait until the consumer has taken them all
+    task send_words(input integer count);
+        begin
+            produce_limit = count;
+            produce_percent = 100;
+            while (produce_limit != 0)
+                wait_stl(1);
+            wait_stl(40);
+            produce_percent = 0;
+            produce_limit = -1;
+            check_drained;
+        end
+    endtask
+
+    task expect_errors(input integer expected, input [8*64-1:0] what);
+        begin
+            if (model_sequence_errors != expected || sequence_errors !== expected)
+                fail(what);
+            $display("sequence errors %0d model %0d, expected %0d", sequence_errors, model_sequence_errors, expected);
+        end
     endtask
 
     task check_drained;
@@ -323,15 +363,28 @@ module stl_fifo_tb;
             fail("sequence error count wrong");
         $display("sequence errors %0d model %0d", sequence_errors, model_sequence_errors);
 
-        // saturation
+        // Saturation, directed: every word after the first with step 2 is a mismatch, so the count
+        // is brought to 65,534, then to 65,535 with one word, and must hold there.
+        pop_percent = 100;
         sequence_step = 2;
-        produce_percent = 100;
-        wait_stl(66000);
-        produce_percent = 0;
-        wait_stl(40);
-        if (sequence_errors != 16'hffff)
-            fail("sequence error count does not saturate");
-        check_drained;
+        send_words(65000 - model_sequence_errors);
+        expect_errors(64999, "sequence error count below saturation wrong");
+        send_words(65534 - model_sequence_errors);
+        expect_errors(65534, "sequence error count one below saturation wrong");
+        send_words(1);
+        expect_errors(65535, "sequence error count does not reach 65,535");
+        send_words(200);
+        expect_errors(65535, "sequence error count does not hold at 65,535");
+        sequence_step = 1;
+        send_words(50);
+        expect_errors(65535, "sequence error count changed with matching words");
+        smp_reset_pin_n = 1'b0;
+        wait_smp(4);
+        smp_reset_pin_n = 1'b1;
+        wait_stl(120);
+        expect_errors(0, "sequence error count not cleared by rst_smp_n");
+        send_words(50);
+        expect_errors(0, "sequence error after the clear");
 
         $display("a word into an empty FIFO can be taken at clk_smp edge %0d after its transfer at the latest", visible_edges_largest);
         $display("stl_ready returns at most %0.1f ns after the later reset pin is released", ready_delay_largest);

@@ -11,8 +11,8 @@ CORR := rtl/exc_corr.v rtl/exc_corr_halfband.v rtl/exc_rx_monitor.v rtl/exc_pps.
 .PHONY: test front corr four-state cases
 
 test: front corr
-	@cd $(BUILD) && passed=$$(cat front.log corr.log | grep -c ' PASS$$'); \
-	failed=$$((2 - passed)); \
+	@cd $(BUILD) && passed=$$(cat front.log corr.log corr_long.log | grep -c ' PASS$$'); \
+	failed=$$((3 - passed)); \
 	echo "receive: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -26,8 +26,10 @@ corr:
 	@mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --binary --timing -j 4 -Wno-lint -Wno-style --top-module corr_tb \
 	    -Mdir $(BUILD)/corr_obj tests/unit/receive/corr_tb.v $(CORR) $(COMMON) > $(BUILD)/corr_build.log
-	cd $(ROOT) && $(BUILD)/corr_obj/Vcorr_tb > $(BUILD)/corr.log || true
+	cd $(ROOT) && $(BUILD)/corr_obj/Vcorr_tb +case=corr > $(BUILD)/corr.log || true
 	@grep -v '^- ' $(BUILD)/corr.log
+	cd $(ROOT) && $(BUILD)/corr_obj/Vcorr_tb +case=corr_long > $(BUILD)/corr_long.log || true
+	@grep -v '^- ' $(BUILD)/corr_long.log
 
 # exc_corr in Icarus, about 90 s, with unknown values on every invalid sample
 four-state:

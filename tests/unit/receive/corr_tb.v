@@ -5,12 +5,20 @@ module corr_tb;
 
     reg [87:0]  inputs [0:FRAMES-1];
     reg [159:0] expected [0:FRAMES-1];
-    reg [31:0]  scenario [0:0];
+    reg [31:0]  scenario [0:1];
+    reg [8*32-1:0]  case_name;
+    reg [8*128-1:0] path;
 
+    // the scenario gives the frame count and the frame of a mid-run rst_smp_n (0 for none)
     initial begin
-        $readmemh("tests/cases/receive/corr_scenario.hex", scenario, 0, 0);
-        $readmemh("tests/cases/receive/corr_input.hex", inputs, 0, scenario[0] - 1);
-        $readmemh("tests/cases/receive/corr_expected.hex", expected, 0, scenario[0] - 1);
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = "corr";
+        $sformat(path, "tests/cases/receive/%0s_scenario.hex", case_name);
+        $readmemh(path, scenario, 0, 1);
+        $sformat(path, "tests/cases/receive/%0s_input.hex", case_name);
+        $readmemh(path, inputs, 0, scenario[0] - 1);
+        $sformat(path, "tests/cases/receive/%0s_expected.hex", case_name);
+        $readmemh(path, expected, 0, scenario[0] - 1);
     end
 
     reg clk_smp = 1'b0;
@@ -49,6 +57,20 @@ module corr_tb;
                     frame = frame + 1;
                 end
             end
+        end
+    end
+
+    // The reset frame is started again from cycle 0 after the release, with its inputs
+    // given once more.
+    initial begin
+        #1;
+        if (scenario[1] != 0) begin
+            wait (frame == scenario[1] && frame_cycle == 7'd70);
+            #3.3;
+            raw_smp_n = 1'b0;
+            #500;
+            raw_smp_n = 1'b1;
+            $display("rst_smp_n in frame %0d", frame);
         end
     end
 
@@ -159,6 +181,9 @@ module corr_tb;
     integer samples = 0;
 
     always @(posedge clk_smp) begin
+        if (!rst_smp_n) begin
+            samples = 0;
+        end
         if (frame_run && frame_cycle == 7'd54 && frame_input[68]) begin
             samples = samples + 1;
         end
@@ -190,15 +215,15 @@ module corr_tb;
                              $signed(expected[frame][7:0]));
                 end
             end
-            if (corr_peak_time != time_before) begin
+            if (corr_peak_time != time_before && corr_valid) begin
                 windows = windows + 1;
                 $display("frame %0d: peak %0d at cycle %0d (frame %0d)", frame, corr_peak,
                          corr_peak_time, corr_peak_time / 112);
             end
             time_before = corr_peak_time;
             if (frame == scenario[0] - 1) begin
-                $display("corr: %0d frames, %0d windows, %0d 1PPS stamps, %0d mismatches",
-                         frame + 1, windows, pps_checks, errors);
+                $display("%0s: %0d frames, %0d windows, %0d 1PPS stamps, %0d mismatches",
+                         case_name, frame + 1, windows, pps_checks, errors);
                 if (errors == 0 && pps_checks == 4) begin
                     $display("CORR PASS");
                 end else begin

@@ -122,6 +122,33 @@ def correlator_signal(frames, rng, symbols):
     return np.clip(signal, -32768, 32767)
 
 
+def correlator_input(frame, signal, valid, lags, writes, late, enables):
+    word = (int(late[frame]) << 2) | (int(writes[frame]) << 1) | int(enables[frame])
+    word = (word << 12) | int(lags[frame])
+    for slot in (2 * frame, 2 * frame + 1):
+        word = (word << 4) | int(valid[slot])
+        word = (word << 16) | (int(signal[slot, 0]) & 0xFFFF)
+        word = (word << 16) | (int(signal[slot, 1]) & 0xFFFF)
+    return word
+
+
+def correlator_expected(expected):
+    """Checked in frame cycle 100: the state after the first-slot sample of the
+    frame, with the decimated sample of the previous frame processed."""
+    words = []
+    for state, record in expected:
+        word = state.corr_valid
+        word = (word << 24) | state.corr_peak
+        word = (word << 32) | state.corr_peak_time
+        word = (word << 32) | state.error_power
+        word = (word << 24) | (record.sum_re & 0xFFFFFF)
+        word = (word << 24) | (record.sum_im & 0xFFFFFF)
+        word = (word << 8) | (record.z_i & 0xFF)
+        word = (word << 8) | (record.z_q & 0xFF)
+        words.append(word)
+    return words
+
+
 def correlator_cases(rng):
     frames = 11800
     lag_change = 4600
@@ -168,30 +195,11 @@ def correlator_cases(rng):
             record = second
             pending = False
         assert first is None
-        word = (int(late[frame]) << 2) | (int(writes[frame]) << 1) | int(enables[frame])
-        word = (word << 12) | int(lags[frame])
-        for slot in (2 * frame, 2 * frame + 1):
-            word = (word << 4) | int(valid[slot])
-            word = (word << 16) | (int(signal[slot, 0]) & 0xFFFF)
-            word = (word << 16) | (int(signal[slot, 1]) & 0xFFFF)
-        inputs.append(word)
+        inputs.append(correlator_input(frame, signal, valid, lags, writes, late, enables))
 
-    # checked in frame cycle 100: the state after the first-slot sample of the
-    # frame, with the decimated sample of the previous frame processed
-    words = []
-    for state, record in expected:
-        word = state.corr_valid
-        word = (word << 24) | state.corr_peak
-        word = (word << 32) | state.corr_peak_time
-        word = (word << 32) | state.error_power
-        word = (word << 24) | (record.sum_re & 0xFFFFFF)
-        word = (word << 24) | (record.sum_im & 0xFFFFFF)
-        word = (word << 8) | (record.z_i & 0xFF)
-        word = (word << 8) | (record.z_q & 0xFF)
-        words.append(word)
     write_hex("corr_input.hex", inputs, 22)
-    write_hex("corr_expected.hex", words, 40)
-    write_hex("corr_scenario.hex", [frames], 8)
+    write_hex("corr_expected.hex", correlator_expected(expected), 40)
+    write_hex("corr_scenario.hex", [frames, 0], 8)
 
     # each peak falls at the end of a copy, give or take the halfband's reach
     peaks = sorted({state.corr_peak_time for state, _ in expected if state.corr_valid})
@@ -207,11 +215,76 @@ def correlator_cases(rng):
           % (frames, len(peaks), offsets))
 
 
+def correlator_reset_cases(rng):
+    """The largest lag, one window at it, then rst_smp_n in the middle of the next
+    window and a whole window after the reset.
+
+    The testbench asserts rst_smp_n in frame cycle 70 of the reset frame, after
+    that frame's first-slot sample, and starts the frames again from cycle 0 of
+    the same frame, so the reset frame is run twice and counts from zero.
+    """
+    lag = receive.LAG_MAX
+    reset = 5000
+    frames = reset + 4330
+    symbols = [(1000, lag), (reset + 1000, lag)]
+    signal = correlator_signal(frames, rng, symbols)
+    valid = np.ones(2 * frames, dtype=np.int64)
+    lags = np.full(frames, lag)
+    writes = np.zeros(frames, dtype=np.int64)
+    writes[[0, reset]] = 1
+    late = np.zeros(frames, dtype=np.int64)
+    enables = np.ones(frames, dtype=np.int64)
+
+    model = receive.CorrelatorModel()
+    epoch_start = 0
+    inputs = []
+    expected = []
+    peaks = set()
+    record = receive.SampleRecord(0, 0, 0, 0, 0, 0, False, 0)
+    pending = False
+    for frame in range(frames):
+        if frame == reset:
+            model = receive.CorrelatorModel()
+            epoch_start = reset
+            record = receive.SampleRecord(0, 0, 0, 0, 0, 0, False, 0)
+            pending = False
+        base = (frame - epoch_start) * receive.FRAME_CYCLES
+        pending = pending or bool(writes[frame])
+        model.slot(0, int(signal[2 * frame, 0]), int(signal[2 * frame, 1]), 1, base + 55)
+        expected.append((model.state(), record))
+        second = model.slot(1, int(signal[2 * frame + 1, 0]), int(signal[2 * frame + 1, 1]), 1,
+                            base + 111, lag, 1, pending)
+        record = second
+        pending = False
+        if model.corr_valid:
+            peaks.add((epoch_start, model.corr_peak_time))
+        inputs.append(correlator_input(frame, signal, valid, lags, writes, late, enables))
+
+    write_hex("corr_long_input.hex", inputs, 22)
+    write_hex("corr_long_expected.hex", correlator_expected(expected), 40)
+    write_hex("corr_long_scenario.hex", [frames, reset], 8)
+
+    # one window at the full lag before the reset and one after it, each peaking at its copy
+    ends = [first + receive.SUM_LENGTH - 1 + lag for first, lag in symbols]
+    offsets = []
+    for start, peak in sorted(peaks):
+        frame = start + (peak - 111) // receive.FRAME_CYCLES
+        offset = min((frame - end for end in ends), key=abs)
+        if abs(offset) > 3:
+            raise SystemExit("peak in frame %d is not at the end of a copy" % frame)
+        offsets.append(offset)
+    if [start for start, _ in sorted(peaks)] != [0, reset]:
+        raise SystemExit("expected one window before and one after the reset")
+    print("correlator at lag %d: %d frames, reset in frame %d, peaks at %s samples from the ends of the copies"
+          % (lag, frames, reset, offsets))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(7)
     front_end_cases(rng)
     correlator_cases(rng)
+    correlator_reset_cases(rng)
     return 0
 
 

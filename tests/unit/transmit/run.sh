@@ -58,6 +58,9 @@ else
     fail "iverilog build"
 fi
 
+# the CORDIC mutant that keeps rotating after stage 15 changes no output
+"$root/tests/unit/transmit/proof/run.sh" "$build/proof" || fail "CORDIC active proof, logs in $build/proof"
+
 if [ "$failures" -eq 0 ]; then
     echo "PASS transmit unit test"
     exit 0
