@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reading concrete cases through it step by step. Each fault below was shown with a failing case. The table keeps the case, its severity, the fix now in the specification and the test or run that covers it. A second reading of the plan and the requirements, done after the first, added the cases S1 to S6.
+The plan was reviewed against the requirements before design work began, by reading concrete cases through it step by step. Each fault below was shown with a failing case. The tables keep the case, its severity, the fix now in the specification or the flow, and the test or run that covers it. Bench runs are named by their plusarg (test=NAME), unit tests by their folder under tests/unit and their case, and layout runs by their name in the run table. A second reading of the plan and the requirements, done after the first, added the cases S1 to S6, and one finding came from layout.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 36 30 20
+   :widths: 6 8 34 30 22
 
    * - ID
      - Severity
@@ -19,59 +19,59 @@ First review
      - high
      - The frame counter started on whichever clk_smp edge released the reset, so a one-cycle load strobe to the clk_adc front end was caught after one reset and missed after the next.
      - Frame cycle 0 starts on a clk_smp edge that coincides with a clk_adc edge, found from a clk_adc toggle register over the timed path.
-     - bench run test=latency (rst_smp_n released on both clk_adc phases, identical receive phase and delay latency)
+     - test=latency (rst_smp_n released on both clk_adc phases, identical DAC samples and ERROR_POWER), and the bench's DAC monitor in every run (frame start on a clk_adc edge)
    * - R2
      - medium
      - rst_adc_n alone restarted the fs/4 mix and the decimation counters on an arbitrary edge, so the mix phase could move by two and negate the echo.
      - The mix and decimation counters reload from a slot strobe of the frame sequencer.
-     - bench run test=reset_adc
+     - test=reset_adc (ERROR_POWER after the reset equal to the model), receive unit test front (rst_adc_n at an arbitrary edge)
    * - R3
      - high
      - With the pass starting at slot cycle 48-TAPS the error reached the first coefficient 56-TAPS cycles after the last product, 24 at TAPS = 32, against a limit of nine.
      - Tap 0 always issues at slot cycle 0 and the last tap at 47, with the idle cycles after tap 0. w_0 is written 8 cycles after the last product for every TAPS.
-     - assertion in exc_canceller run by every simulation, and the canceller unit test against the model
+     - the assertion in exc_canceller, checked in every bench run after the first reset, test=canceller, and canceller unit test cases random and converge against the model
    * - R4
      - medium
      - Two composite samples shared one write every second frame but reached the DAC 112 cycles apart, so every second sample missed the exact latency.
      - Each composite and correlator sample is written in its own frame as a half-word write.
-     - bench run test=latency (even and odd composite samples at the minimum and maximum delay)
+     - test=latency (composite steps on even and odd frames at delays 16, 300, 2047 and 1000)
    * - R5
      - medium
      - Ring frames A, B, C sent back to back: B was refused, C served, and the repeated B landed after C.
      - One frame in flight. A refused frame has no effect, and firmware sends the next frame for the node only after the previous one has returned.
-     - bench run test=ring
+     - test=ring, control unit test ring (gaps of 7 to 17 cycles)
    * - R6
      - high
      - With a forwarding latency of 8 ring cycles the header left before the write had crossed into clk_smp, so an acknowledged write could be lost to a clk_smp reset.
      - Forwarding latency of 16 ring cycles, and the acknowledge bit is set only from the completion returned by clk_smp.
-     - bench run test=reset_smp
+     - test=reset_smp (reset swept over a write frame), control unit test ring (rst_smp_n sweep)
    * - R7
      - high
      - rst_smp_n alone cleared only the FIFO's read pointer, so the write side kept stl_ready high and the read side replayed words after the reset.
      - The FIFO is reset as one unit, each side's reset synchronized into the other, and stl_ready is low until both sides are released.
-     - bench runs test=reset_smp and test=reset_stl
+     - test=reset_smp, test=reset_stl, control unit test stl_fifo (90 resets in mid-traffic)
    * - R8
      - high
      - After a reset with a delay of 2,000 the lines read words never written since the reset, which are unknown in simulation and stale on air.
      - The output is muted, and adaptation held, until the line has been written for more frames than the delay plus its pipeline.
-     - four-state simulation (no control output unknown after reset) and bench run test=latency (mute after reset and after raising the delay)
+     - four-state simulation (make test-four-state, no control output unknown after reset) and test=latency (mute after reset and after raising the delay)
    * - R9
      - high
      - The 48-way read and the first multiplier stage in one cycle took about 13 ns at ss against 10.6 ns available.
      - The read is registered on its own, the multiplier has two full cycles, and the tap select is one-hot and replicated per bit slice.
-     - placed timing of exc_canceller at ss, run canceller-place-g: WNS -0.065 ns with scan flops, clock gates, OCV and uncertainty
+     - run canceller-place-g (placed, WNS -0.065 ns at ss with scan flops, clock gates, OCV and uncertainty) and run signoff-canceller-2 (routed and extracted, setup +0.749 ns at ss)
    * - R10
      - high
      - The west edge held too many SRAMs to leave room for the 69 STL and 1PPS pins.
-     - Two correlator SRAMs move to the south edge, the third to the south end of the notch's west edge, which leaves a window of about 300 um for the STL and 1PPS pins.
-     - run core-place-a with its picture, and the floorplan check of macro orientation and pin sides in CI
+     - Two correlator SRAMs move to the south edge and the third beside the notch's west edge, which leaves a window of about 300 um on the west edge for the STL and 1PPS pins and the FIFO beside them.
+     - run core-place-a with its picture, and the floorplan check's macro and pin_sides items on the placed top (make floorplan-check)
 
 Second reading
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 36 30 20
+   :widths: 6 8 34 30 22
 
    * - ID
      - Severity
@@ -82,29 +82,47 @@ Second reading
      - high
      - After a lag change from 2,048 to 1,024 a running correlation sum subtracts products that were never added, and keeps an offset for ever. After rst_smp_n the first subtractions use history from before the reset.
      - The sum is cleared after a reset or a lag change. Products are added once the history since reset covers the lag, subtraction starts 112 samples later, and the peak search waits until the sum is full.
-     - bench run test=latency (lag change from 2,048 to 1,024), receive unit test
+     - test=latency (lag change from 2,048 to 1,024), receive unit test corr
    * - S2
      - medium
      - Latency defined at the first DAC strobe that carries a sample is 11.5 samples shorter than the latency of the interpolator's centre tap, which sets the signal's delay.
      - Latency is defined at the centre tap, and the read address and DAC strobe phase absorb the interpolator's group delay.
-     - bench run test=latency (peak of an impulse response)
+     - test=latency (peak of an impulse response)
    * - S3
      - high
      - With the mute applied only once after reset, raising the delay from 20 to 2,000 after the mute has ended transmits words never written since the reset.
      - The mute is evaluated every frame against the current delay.
-     - bench run test=latency (delay raised from 16 to 300 and 2,047 after the first mute ended)
+     - test=latency (delay raised from 16 to 300 and 2,047 after the first mute ended)
    * - S4
      - high
      - After rst_ring_n, with other nodes' frames streaming back to back, the node takes a data byte as a header and can perform a write that nobody sent.
      - Frames are separated by at least one idle cycle, and after its reset the node parses nothing until it has seen ring_in_valid low.
-     - bench run test=reset_ring
+     - test=reset_ring
    * - S5
      - high
      - A foreign reset applied asynchronously makes stl_ready fall at an arbitrary time for a running STL receiver, and rst_adc_n can clear the receive register while clk_smp captures it.
      - A foreign reset is synchronized and applied as a synchronous clear. The receive data register has no reset and is qualified by a synchronized valid flag.
-     - bench runs test=reset_smp and test=reset_adc
+     - test=reset_smp and test=reset_adc
    * - S6
      - high
      - A write request pending while clk_smp is in reset is performed after the release, after its header has left without acknowledge.
      - The clk_smp side ignores the request line after its reset until it has seen it idle, and the ring node withdraws an uncompleted request when the header leaves.
-     - bench run test=reset_smp (reset swept over the write frame)
+     - test=reset_smp (reset swept over the write frame)
+
+Found in layout
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - Turning u_delay_fm0 and fm1 (R90) and u_corr_hist2 (R270) by 90 degrees put their met4 pins on upright edges, where the router reaches them only with wrong-way met4. It left about 700 markers and 3 shorts there (run signoff-core-1).
+     - Every SRAM is upright or flipped (R0, MX, MY or R180), with each port-0 edge facing the logic that drives it.
+     - the floorplan check's macro item, which fails an SRAM turned by 90 degrees, and the next whole sign-off run of exc_core, signoff-core-2
