@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set touched [$net getName] $net
             }
         }
