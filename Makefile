@@ -64,11 +64,11 @@ build/%/route.hash: build/%/global_route.odb FORCE
 build/%/extract.hash: build/%/route.odb FORCE
 	$(call inputs_hash,flow/scripts/extract.tcl $(session) flow/$*.tcl $<)
 
-ECO_DESIGN_REPAIR ?= 1
-export ECO_DESIGN_REPAIR
+ECO_REPAIR ?= 1
+export ECO_REPAIR
 build/%/eco.hash: build/%/route.odb build/%/spef.done FORCE
 	$(call inputs_hash,flow/scripts/eco.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< \
-	    build/$*/spef/*.spef $(call block_views,$*),ECO_DESIGN_REPAIR=$(ECO_DESIGN_REPAIR))
+	    build/$*/spef/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
 
 build/%/finish.hash: build/%/eco.odb FORCE
 	$(call inputs_hash,flow/scripts/finish.tcl $(session) flow/$*.tcl $<)

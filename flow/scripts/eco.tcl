@@ -35,7 +35,11 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# A level can turn the repairs off, and the stage then reports the extracted timing only.
+# A level, or ECO_REPAIR=0 for one run, can turn the repairs off, and the stage then reports the
+# extracted timing only.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+    set eco_repair 0
+}
 if {![info exists eco_repair] || $eco_repair} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
@@ -97,12 +101,8 @@ foreach net [$block getNets] {
 puts "eco: $leaf_count leaf buffers for registers on clock branches"
 
 # Slew and load are repaired on the extracted parasitics, which show the detours that the
-# routes took, with a small margin for the new routes. ECO_DESIGN_REPAIR=0 leaves this out: on
-# routes from before the route stage's own repair, the resized cells' nets came out of the router
-# broken five times in a row (DRT-0206).
-if {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)} {
-    repair_design -slew_margin 5 -cap_margin 5
-}
+# routes took, with a small margin for the new routes.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03
