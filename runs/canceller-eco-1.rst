@@ -12,7 +12,7 @@ The 501 pins lie on 70 nets. 40 of them have two pins, and their routes wander f
     *D_NET *21115 0.253615
     _21114_ guides 155 x 227700..565800 y 289800..655500
 
-Most of the rest are clkbuf_4 drivers of 21 history-entry inputs spread over 450 to 540 um, at 1.74 to 1.84 ns. The global route stage repaired slew and load on its first routes, then moved thousands of cells in legalization and routed every net again, and nothing repaired the second routes, whose congestion detours at 67% utilization were never seen by a repair. The route stage now repairs slew and load once more on those final global routes, moves only the new cells and routes their nets incrementally, and placement, the tree and the global route stage keep a 20% margin on slew and load. That fix acts at the global route stage, so it reaches the canceller only when the canceller is routed again.
+Most of the rest are clkbuf_4 drivers of 21 history-entry inputs spread over 450 to 540 um, at 1.74 to 1.84 ns. The global route stage repaired slew and load on its first routes, then moved thousands of cells in legalization and routed every net again, and nothing repaired the second routes, whose congestion detours at 67% utilization were never seen by a repair. The global route stage now repairs slew and load once more on those final routes, moves only the new cells and routes their nets incrementally, and placement, the tree and the global route stage keep a 20% margin on slew and load. That fix acts at the global route stage, so it reaches the canceller only when the canceller is routed again.
 
 Clock-pin slew
 --------------
