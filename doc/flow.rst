@@ -1,52 +1,73 @@
 Implementation flow
 ===================
 
-Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, one script a stage, each stage saving its database under build/LEVEL/. The canceller is built first. Its LEF, written from its power grid stage, lets the top floorplan it as a macro, and one Liberty view per corner times it inside the top.
+Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, one script a stage, each stage saving its database under build/LEVEL/. The canceller is built first. Its LEF, written from its power grid stage, lets the top floorplan it as a macro, and one Liberty view per corner, timed on its final routes, times it inside the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Script
-     - Result
+     - Reads
+     - Writes (in build/LEVEL/)
    * - synthesis
      - flow/scripts/synth.tcl (Yosys)
+     - the RTL, the cell Liberty file at ss, the SRAMs' Liberty files
      - synth.v, synth_stat.txt
    * - floorplan
      - flow/scripts/floorplan.tcl
-     - floorplan.odb: scan flops, outline, rows, macros, pins, taps, channel blockages
+     - synth.v, the functional SDC, at the top the canceller's LEF
+     - floorplan.odb
    * - power grid
      - flow/scripts/pdn.tcl
+     - floorplan.odb
      - pdn.odb
    * - global placement
      - flow/scripts/global_place.tcl
+     - pdn.odb, the functional SDC
      - global_place.odb
    * - scan stitching
      - flow/scripts/scan.tcl
+     - global_place.odb, the functional SDC
      - scan.odb, scan_chains.txt
    * - placement
      - flow/scripts/place.tcl
-     - place.odb, reports/place_*.rpt
+     - scan.odb, the functional SDC
+     - place.odb, reports/place_setup_ss.rpt, place_hold_ff.rpt, place_electrical.rpt
    * - clock tree
      - flow/scripts/cts.tcl, and at the top flow/exc_core.clock_trunks.tcl and flow/exc_core.clock_balance.tcl
-     - cts.odb, clock_latency.txt, reports/cts_*.rpt, reports/hold_cells.txt
+     - place.odb, the functional SDC, at the top the canceller's clock_latency.txt
+     - cts.odb, clock_latency.txt, reports/cts_latency.rpt, cts_setup_ss.rpt, cts_hold_ff.rpt, cts_skew.rpt, hold_cells.txt
    * - global route
      - flow/scripts/global_route.tcl
-     - global_route.odb, reports/route_congestion*.rpt, reports/global_route_setup_ss.rpt
+     - cts.odb, the functional SDC
+     - global_route.odb, reports/route_congestion.rpt, route_congestion_repair.rpt, route_congestion_final.rpt, global_route_setup_ss.rpt, global_route_electrical.rpt, route_antenna_global.rpt
    * - detailed route
      - flow/scripts/route.tcl
-     - route.odb, reports/route_drc.rpt, reports/route_antenna.rpt
+     - global_route.odb
+     - route_first.odb (before the antenna round), route.odb, reports/route_drc.rpt, route_antenna.rpt
+   * - extraction
+     - flow/scripts/extract.tcl
+     - route.odb
+     - spef/ss.spef, tt.spef and ff.spef
+   * - ECO
+     - flow/scripts/eco.tcl
+     - route.odb, spef/, the functional SDC
+     - eco.odb, reports/eco_drc.rpt, eco_antenna.rpt
    * - finish
      - flow/scripts/finish.tcl
-     - final.odb, final.def, final.v
+     - eco.odb
+     - final.odb, final.def, final.v, final_spef/ss.spef, tt.spef and ff.spef
    * - GDS
      - flow/scripts/gds.py (KLayout)
+     - final.def, the LEFs, the kit's cell and SRAM GDS, at the top the canceller's final.gds
      - final.gds
    * - views (canceller)
      - flow/scripts/abstract.tcl
-     - exc_canceller.lef, exc_canceller_ss.lib, _tt.lib, _ff.lib
+     - pdn.odb for the LEF, the final database and final_spef/ for the other views
+     - exc_canceller.lef, exc_canceller.antenna.lef, exc_canceller_ss.lib, _tt.lib, _ff.lib
 
-The settings of the kit are in flow/sky130hd.tcl and those of each level in flow/exc_canceller.tcl and flow/exc_core.tcl, which every stage reads. flow/scripts/setup.tcl loads the three corners and the macro views, and flow/scripts/rc.tcl sets the wire parasitics.
+The settings of the kit are in flow/sky130hd.tcl and those of each level in flow/exc_canceller.tcl and flow/exc_core.tcl, which every stage reads. flow/scripts/setup.tcl loads the three corners and the macro views, and flow/scripts/rc.tcl sets the wire parasitics. Every OpenROAD stage of the top reads the canceller's LEF and its three Liberty views through that setup.
 
 Running the flow
 ----------------
@@ -58,34 +79,42 @@ Running the flow
      - Action
    * - make synth-canceller, make synth-core
      - synthesis of one level
-   * - make place-canceller, make place-core
-     - a level through placement; the top first builds the canceller's LEF and views
+   * - make floorplan-canceller to make route-canceller, make floorplan-core to make route-core (floorplan, pdn, global-place, scan, place, cts, route)
+     - a level through that stage, the top after the canceller's LEF and, from placement on, its Liberty views
    * - make final-canceller, make final-core
      - a level through its GDS
    * - make abstract-canceller
-     - the canceller's Liberty views, from the stage that ABSTRACT_SOURCE names (default final)
+     - the canceller's Liberty views, from the stage that ABSTRACT_SOURCE names (default final), and its LEF with antenna areas
+   * - ECO_REPAIR=0 with any target that builds the ECO stage
+     - the ECO stage reports the extracted timing and changes nothing
+   * - make views
+     - the hand-off views of both levels in build/views/, then the Liberty check of each
+   * - make liberty-check, make liberty-check-bad
+     - the Liberty checks alone, and the check on a canceller view with one arc edited, which must fail
+   * - make converter-timing, make converter-timing-bad
+     - exc_core timed against the converter views, and the same with a wrong DAC view, which must fail
    * - make floorplan-check
      - scripts/check_floorplan.tcl on both levels' placed databases
    * - make ci-flow
-     - the canceller through global placement, then the floorplan check of that database
+     - the canceller through scan stitching, then the floorplan check of that database
 
-A stage is redone when the content of its inputs changes (its script, the settings, the SDC, the RTL or the previous stage's database), not their dates. Each stage keeps a hash of its inputs in build/LEVEL/STAGE.hash, which is rewritten only when the hash differs. Placement, the clock tree and routing repeat exactly only at a fixed thread count, so each level has its own: THREADS_exc_canceller (8) and THREADS_exc_core (4). Each session's log is build/LEVEL/STAGE.log.
+A stage is redone when the content of its inputs changes (its script, the settings, the SDC, the RTL or the previous stage's database), not their dates. Each stage keeps a hash of its inputs in build/LEVEL/STAGE.hash, which is rewritten only when the hash differs. The variables that change a stage's result are hashed with it: TIMING_DRIVEN into global placement, ECO_REPAIR into the ECO stage and ABSTRACT_SOURCE into the canceller's views. Placement, the clock tree and routing repeat exactly only at a fixed thread count. Each level therefore has its own (THREADS_exc_canceller 8, THREADS_exc_core 4), and the detailed route stage runs on THREADS_route (8) at both levels. Each session's log is build/LEVEL/STAGE.log.
 
-A stage stops with an error on a constraint that matches nothing (a warning of the STA that an object was not found, while the SDC is read), on a check_setup finding after global placement and placement, and on an unconnected supply shape (check_power_grid). The one finding accepted is an unclocked clk1 on an SRAM: port 1 of every SRAM is idle with its clock tied low, and the Liberty view keeps clk1 a clock pin. The macro positions are held to the plan by the floorplan check.
+A stage stops with an error on a constraint that matches nothing (a warning of the STA that an object was not found, while the SDC is read), on a check_setup finding after global placement, placement, the clock tree and the global route, and on an unconnected supply shape (check_power_grid). The one finding accepted is an unclocked clk1 on an SRAM. Port 1 of every SRAM is idle with its clock tied low, and the Liberty view keeps clk1 a clock pin. The macro positions are held to the plan by the floorplan check.
 
 make ci-flow places without timing, which takes the canceller's global placement from about 11 minutes to 2, and the whole target to about 3 minutes. CI checks constraints, macros and supplies there, not slack.
 
 Synthesis
 ---------
 
-The RTL is read by slang, all of rtl/*.v, with the level's module as top, and flattened. At the top exc_canceller is a black box that keeps only its ports. Logic is mapped at the slow corner (ss, 1.60 V, 100 C) with the ABC script flow/scripts/abc.script, which maps for delay against the clock period. Yosys's adder extraction is not used: at this clock the ABC mapping gave faster logic. Registers are named after their RTL signal with a _reg suffix (u_coef.coef_i[162]_reg), so that constraints, scan stitching and equivalence can find them. The clock gates stay the sky130_fd_sc_hd__sdlclkp_1 cells that exc_clock_gate instantiates.
+The RTL is read by slang, all of rtl/\*.v, with the level's module as top, and flattened. At the top exc_canceller is a black box that keeps only its ports. Logic is mapped at the slow corner (ss, 1.60 V, 100 C) with the ABC script flow/scripts/abc.script, which maps for delay against the clock period. Yosys's adder extraction is not used, because at this clock the ABC mapping gave faster logic. Registers are named after their RTL signal with a _reg suffix (u_coef.coef_i[162]_reg), so that constraints, scan stitching and equivalence can find them. The clock gates stay the sky130_fd_sc_hd__sdlclkp_1 cells that exc_clock_gate instantiates.
 
 Flops map only to dfxtp, dfrtp and dfstp, the three kinds with a scan twin of one output. At the floorplan each is swapped for sdfxtp, sdfrtp or sdfstp of the same drive, with SCE on scan_en and SCD on its own Q, so that placement and timing carry the scan multiplexer before the chains exist. Stitching the chains rewires SCD only.
 
 Parasitics
 ----------
 
-Wire resistance and capacitance per layer are taken from the kit's OpenRCX rules, the ones sign-off extracts with: max for ss, nom for tt and min for ff. For each layer the resistance is the rules' value at minimum width, and the capacitance is the coupling to both neighbours at the layer's track spacing plus the fringe, averaged over the rules' tables for the layers above and below. Placement estimates use met2 and met3 for signals and met3 and met4 for clocks. Via resistances are the platform's.
+Wire resistance and capacitance per layer are taken from the kit's OpenRCX rules, the ones sign-off extracts with: max for ss, nom for tt and min for ff. For each layer the resistance is the rules' value at minimum width, and the capacitance is the coupling to both neighbours at the layer's track spacing plus the fringe, averaged over the rules' tables for the layers above and below. Placement estimates use met2 and met3 for signals and met3 and met4 for clocks. Via resistances are the platform's. From the extraction stage on, timing reads extracted SPEF instead.
 
 Constraints
 -----------
@@ -108,7 +137,7 @@ constraints/ holds one SDC per level and mode. Each is arranged by clock and int
    * - ring_in_*, ring_out_*
      - 18 ns against the mean clk_ring arrival at the registers
    * - scan_in, scan_out
-     - 30% of the period against the clock of their chain
+     - 30% of the period against the mean arrival of the clock of their chain
    * - pps_in, rst_*_n
      - bounded to one clk_smp period, no hold check
    * - clk_stl and clk_ring against clk_smp
@@ -116,9 +145,9 @@ constraints/ holds one SDC per level and mode. Each is arranged by clock and int
 
 The scan ports are assigned to chains by the plan's count: chains 0 to 7 run through the canceller (exc_core passes scan_in[7:0] to it), 8 to 11 through the rest of clk_smp, 12 and 13 through clk_stl, 14 through clk_adc and 15 through clk_ring. Stitching must keep that order or change both SDCs.
 
-In shift every clock is 50 ns, scan_en and test_mode are 1, and every port is constrained at 30% of the period against its own clock. The resets are then timed as data, since the test bypass takes them to every register. The crossings keep their bounds, so no functional crossing asks for hold repair in shift.
+In shift every clock is 50 ns, scan_en and test_mode are 1, and the scan and functional ports are constrained at 30% of the period against the mean arrival of their own clock. The tester holds every reset inactive through shift, so the shift SDC sets rst_smp_n, rst_adc_n, rst_stl_n and rst_ring_n to 1 by case analysis, and the registers' reset pins carry no recovery or removal check in that mode. pps_in and the crossings keep their bounds, so no functional crossing asks for hold repair in shift.
 
-The SDCs are read the same way in a flow session and in sign-off. Before the clock tree (clock_tree_built unset) clocks are ideal and at_mean_arrival gives the bare clock. The flow leaves scan_en and test_mode free after reading the SDC, so that repair also sees the shift nets.
+The SDCs are read the same way in a flow session and in sign-off. Before the clock tree (clock_tree_built unset) clocks are ideal and at_mean_arrival gives the bare clock. The flow leaves scan_en and test_mode free after reading the SDC, so that repair also sees the shift nets, and holds them in the functional mode for its timing reports.
 
 Canceller port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -138,12 +167,12 @@ The canceller's ports are budgeted against the mean clk_smp arrival at its regis
      - 40%, 4.80 ns
      - 60% less the uncertainty
 
-The transmit and receive samples come from the modulator's DAC register and the receive front end's transfer register, which sit beside the notch corner within about 300 um of the block's east and south pins. At ss a register's clock-to-output is about 0.5 to 0.8 ns, and 300 um of buffered met2 and met3 about 0.5 ns, so the top needs about 1.3 ns of the 3.6. The control bits and the step size come from registers that are static for whole frames. The cancelled output is registered inside the block and goes to the correlator in the west arm, about 1 mm away: some 1.5 ns of buffered wire and 0.2 ns of setup, within the 4.8 ns left to the top. Minimum delays are 0, which holds every port's own hold check. The canceller's views are written from this SDC without its driving cells, because write_timing_model would otherwise count the driver into every arc. An output that a tie cell drives inside the block (scan_out until the chains are stitched) is a constant in the views, and both writers' escaped bus brackets are written plainly, with the Liberty pins in bus groups.
+The transmit and receive samples come from the modulator's DAC register and the receive front end's transfer register, which sit beside the notch corner within about 300 um of the block's east and south pins. At ss a register's clock-to-output is about 0.5 to 0.8 ns, and 300 um of buffered met2 and met3 about 0.5 ns, so the top needs about 1.3 ns of the 3.6. The control bits and the step size come from registers that are static for whole frames. The cancelled output is registered inside the block and goes to the correlator in the west arm, about 1 mm away. That takes some 1.5 ns of buffered wire and 0.2 ns of setup, within the 4.8 ns left to the top. Minimum delays are 0, which holds every port's own hold check.
 
 Floorplan of exc_core
 ---------------------
 
-The outline is a polygon: the L of the bounding box less its south-east quarter. Every stage that the flow runs accepts it, and a small design with the same outline went through the power grid, the clock tree and detailed routing without a violation (runs/polygon-outline.rst). Pins on the two inner edges of the notch are then on the die's boundary like the others.
+The outline is a polygon, the L of the bounding box less its south-east quarter. Every stage that the flow runs accepts it, and a small design with the same outline went through the power grid, the clock tree and detailed routing without a violation (run polygon-outline). Pins on the two inner edges of the notch are then on the die's boundary like the others.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +199,11 @@ The outline is a polygon: the L of the bounding box less its south-east quarter.
      - 46.1%
      - (0.221 + 0.256 + 2.467) / 6.390
 
-The synthesis with the canceller at 32 taps (54,000 cells in both levels) keeps the planned box: its cells take 0.48 mm2 with the scan flops, where 0.5 mm2 was planned. The height was then set to 975 rows, the nearest row count below 2.7 mm at which the core's top edge, where the north SRAMs sit flush, lies 0.8 to 1.5 um above a multiple of 6.9 um (0.94 um). The other SRAMs' top edges are put 1.0 um above such a multiple. On this kit a top edge 0.8 um above such a multiple routed, and 2.5 and 3.6 um above overflowed.
+The synthesis with the canceller at 32 taps (54,000 cells in both levels) keeps the planned box. Its cells take 0.48 mm2 with the scan flops, where 0.5 mm2 was planned. The height was then set to 975 rows, the nearest row count below 2.7 mm at which the core's top edge lies 0.8 to 1.5 um above a multiple of 6.9 um (0.94 um). Every SRAM's top edge is put 1.0 um above such a multiple. On this kit a top edge 0.8 um above such a multiple routed, and 2.5 and 3.6 um above overflowed.
 
-.. list-table:: SRAM positions (lower-left corner, um)
+Every SRAM is upright or flipped, with port 0 facing the logic that drives it. Turned by 90 degrees, an SRAM's met4 pins lie on upright edges, where the router reached them only with wrong-way met4 and left about 700 markers and 3 shorts (run signoff-core-1). The four OFDM delay SRAMs stand upright in a row along the north edge, port 0 facing south. Below u_delay_ofdm0 on the west edge, the two composite delay SRAMs face each other across a double channel. u_delay_fm0 is upright with port 0 facing south, and u_delay_fm1 is flipped with port 0 facing north. The two large correlator SRAMs are flipped along the south edge of the west arm, port 0 facing north. u_corr_hist2 stands upright over u_corr_hist1 across a double channel, its port 0 facing south, with its east edge 20 um inside the core's edge along the notch. The double channels hold the registers beside both port-0 edges.
+
+.. list-table:: Macro positions (lower-left corner, um), from flow/exc_core.tcl
    :header-rows: 1
 
    * - Instance
@@ -183,30 +214,35 @@ The synthesis with the canceller at 32 taps (54,000 cells in both levels) keeps 
    * - u_delay_ofdm0 to 3
      - R0
      - south
-     - 5.52, 748.88, 1,767.78, 2,511.14
-     - 2,240.90
-   * - u_delay_fm0, fm1
-     - R90
-     - east
-     - 5.52
-     - 1,491.40, 746.20
+     - 25.30, 768.66, 1,747.54, 2,490.90
+     - 2,220.26
+   * - u_delay_fm0
+     - R0
+     - south
+     - 25.30
+     - 1,737.26
+   * - u_delay_fm1
+     - MX
+     - north
+     - 25.30
+     - 1,199.06
    * - u_corr_hist0, hist1
      - MX
      - north
-     - 5.52, 748.88
-     - 5.44
+     - 25.30, 768.66
+     - 26.06
    * - u_corr_hist2
-     - R270
-     - west
-     - 1,196.46
-     - 487.22
+     - R0
+     - south
+     - 1,094.34
+     - 569.50
    * - u_canceller
      - R0
      -
      - 883.66
      - 1,368.16
 
-The macros are found by master and by a pattern on their instance name (*ofdm0*), not by their hierarchical path. The SRAMs are flush with the core's edges, so that no short row is left beside them. Channels between macros are 60 um rounded up to whole sites (60.26 um), and every channel up to 100 um wide carries a soft placement blockage. The 337 um gap between u_delay_ofdm1 and ofdm2 is no channel: it holds the ring and test pins and their logic. The canceller sits with its south-east corner 30 um from the notch corner on each side, which leaves room beside it for the receive front end and the DAC registers.
+The macros are found by master and by a pattern on their instance name (``*ofdm0*``), not by their hierarchical path. The SRAMs keep 20 um from the core's edges. The idle port's pins, and on the corner SRAMs port 0's controls, face those edges, and with the SRAMs flush the global router found no room to reach them (overflow of 1,771, run core-route-1). Channels between macros are at least 60 um, rounded up to whole sites (60.26 um), and every channel up to 100 um wide carries a soft placement blockage. The double channels are 121.66 um between the composite SRAMs and 126.90 um under u_corr_hist2. They are wider than 100 um, so they carry no blockage and leave room for the port-0 registers of both SRAMs. The 295.78 um gap between u_delay_ofdm1 and ofdm2 is no channel. It holds the ring and test pins and their logic. The canceller sits with its south-east corner about 30 um inside the core's edges at the notch corner, which leaves room beside it for the receive front end and the DAC registers.
 
 .. list-table:: Pin windows
    :header-rows: 1
@@ -215,14 +251,14 @@ The macros are found by master and by a pattern on their instance name (*ofdm0*)
      - Edge
      - Window (um)
    * - clk_stl, rst_stl_n, pps_in, stl_valid, stl_ready, stl_data
-     - west, between u_corr_hist0 and u_delay_fm1
-     - y 451.98 to 726.20
+     - west, 350 um in the middle of the free edge between u_corr_hist0 (top at 442.60) and u_delay_fm1 (bottom at 1,199.06)
+     - y 645.83 to 995.83
    * - clk_ring, rst_ring_n, ring_in_*, ring_out_*
      - north, in the gap between u_delay_ofdm1 and ofdm2
-     - x 1,451.98 to 1,576.22
+     - x 1,471.98 to 1,579.42
    * - test_mode, scan_en, scan_in, scan_out
      - north, same gap
-     - x 1,588.05 to 1,747.78
+     - x 1,589.65 to 1,727.78
    * - clk_smp, rst_smp_n, dac_strobe, dac_i, dac_q
      - north edge of the notch, from its corner
      - x 1,615.88 to 1,999.85
@@ -235,7 +271,7 @@ Pins are spread in name order over their window, on met3 on upright edges and on
 Floorplan of exc_canceller
 --------------------------
 
-The canceller's core is square and sized for 57% utilization of its synthesized, scan-swapped cells: 1,456 sites by 246 rows, 669.76 x 669.12 um, in a die of 680.80 x 680.00 um. Its pins face the top's logic around its south-east corner, which sits at the notch corner: the clock, reset, slot start and transmit samples on the east edge next to that corner, the receive samples on the south edge next to it, the cancelled output on the south edge towards the correlator, and the register bits and scan on the north edge under the ring and test pins.
+The canceller's core is square and sized for 57% utilization of its synthesized, scan-swapped cells, 1,456 sites by 246 rows (669.76 x 669.12 um) in a die of 680.80 x 680.00 um. Its pins face the top's logic around its south-east corner, which sits at the notch corner. The clock, reset, slot start and transmit samples are on the east edge next to that corner, and the receive samples on the south edge next to it. The cancelled output is on the south edge towards the correlator, and the register bits and scan on the north edge under the ring and test pins.
 
 Power grid
 ----------
@@ -250,27 +286,66 @@ Power grid
      - rails, 0.48 um
      - rails, 0.48 um
    * - met4
-     - straps 1.6 um wide, 54.4 um pitch
-     - straps 1.6 um wide, 54.4 um pitch, the block's supply pins
+     - straps 1.6 um wide, 54.4 um pitch, 13.6 um offset
+     - straps 1.6 um wide, 54.4 um pitch, 13.6 um offset, the block's supply pins
    * - met5
-     - straps 3.2 um wide, 40.8 um pitch, the top's supply pins
+     - straps 3.2 um wide, 40.8 um pitch, 10.2 um offset, the top's supply pins
      -
 
-The SRAM rings and the canceller's met4 straps run upright when the macro is upright or flipped, and the top's met5 straps cross them with vias (a macro grid with a met4 to met5 connection). A turned SRAM (u_delay_fm0, fm1, u_corr_hist2) has the met4 sides of its ring level, along its short edges, where no met5 strap crosses them and pdngen put no via. The power grid script therefore keeps the regular met5 straps off each turned SRAM and a 60 um band of the arm beside it, lays a 1.6 um met5 wire along each of the ring's four level met4 bars, reaching across that band, and puts vias every 4 um onto the bar and onto every met4 strap of the same net that the wire crosses in the band. check_power_grid then finds every supply shape connected.
+flow/scripts/pdn.tcl connects VPWR, VPB and vccd1 to vccd1 and VGND, VNB and vssd1 to vssd1, and builds the standard-cell grid with a via stack from met1 to met4 and, at the top, from met4 to met5. Every macro is upright or flipped, so the SRAM rings' met4 sides and the canceller's met4 straps run upright, and the top's met5 straps cross them. A macro grid for the orientations R0, R180, MX and MY, with a 2 um halo, puts met4 to met5 vias at those crossings. check_power_grid must then find every shape of both nets connected.
+
+Repair at each stage
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - repair_design
+     - Setup repair
+     - Hold repair
+   * - placement
+     - placement estimate, ideal clocks
+     - 20% slew and load margins, fanout limit 20
+     - at ss, before legalization
+     -
+   * - clock tree
+     - placement estimate, propagated clocks
+     - 20% margins
+     - 0.05 ns margin
+     - 0.08 ns margin, new buffers up to 10% of the instances
+   * - global route, first routes
+     - global routes
+     - 20% margins
+     - 0.05 ns margin
+     - 0.08 ns margin, up to 10%
+   * - global route, final routes
+     - global routes after the full re-route
+     - 20% margins
+     -
+     -
+   * - ECO
+     - extracted detailed routes
+     - 5% margins, after the leaf clock buffers
+     - 0.02 ns margin, no pin swapping
+     - 0.03 ns margin
+
+Repair runs with scan_en and test_mode free and with the delay cells (clkdlybuf4s, dlygate, dlymetal) held back for hold repair, which alone may use them. The margins of 20% keep a fifth of the slew and load limits in reserve, because routes come out longer than the placement's estimate, most of all under the canceller's congestion. The ECO's 5% covers only the new routes, since its parasitics show the routes as they are.
 
 Placement
 ---------
 
-Global placement is routability-driven at a target density of 0.62 in the canceller and 0.55 at the top. It is timing-driven in the canceller only: at the top the timing-driven placer took four times as long and left less slack after repair than the untimed one (+0.117 ns against +0.364 ns, runs/core-place-1.rst), so the top sets timing_driven_placement to 0. The placer keeps none of its trial repairs, and it leaves nets of more than 500 loads (the resets and scan_en) to repair after placement, with their paths left out of its slack while it runs: its trials strung buffers along one wire on them and stopped it on the top's reset net (runs/core-global-place-reset.rst).
+Global placement is routability-driven at a target density of 0.62 in the canceller and 0.55 at the top. It is timing-driven in the canceller only. At the top the timing-driven placer took four times as long and left less slack after repair than the untimed one (+0.117 ns against +0.364 ns, runs core-place-1 and core-place-a), so the top sets timing_driven_placement to 0. The placer keeps none of its trial repairs, and it leaves nets of more than 500 loads (the resets and scan_en) to repair after placement, with their paths left out of its slack while it runs. Its trials strung buffers along one wire on such nets and stopped it on the top's reset net (run core-global-place-1).
 
-The scan chains are stitched on the global placement (next section). The placement stage then buffers the ports with sky130_fd_sc_hd__buf_4, builds trees under a fanout limit of 20 with repair_design, and fixes setup at ss with repair_timing before detailed placement. The delay cells (clkdlybuf4s, dlygate, dlymetal) are kept for hold repair after the clock tree. Each sky130_fd_sc_hd__conb_1 tie cell keeps one site free on each side. Repair runs with scan_en and test_mode free, and timing is reported in the functional mode at ss with ideal clocks (reports/place_setup_ss.rpt and place_hold_ff.rpt).
+The scan chains are stitched on the global placement (next section). The placement stage then buffers the ports with sky130_fd_sc_hd__buf_4, builds trees on the reset and scan enable nets with repair_design under the fanout limit, and repairs setup at ss before detailed placement and optimize_mirroring. Each sky130_fd_sc_hd__conb_1 tie cell keeps one site free on each side, since conb_1 beside some cells breaks npc.2. Timing is reported in the functional mode at ss with ideal clocks (reports/place_setup_ss.rpt and place_hold_ff.rpt), and the remaining slew, load and fanout violations in reports/place_electrical.rpt.
 
 Scan chains
 -----------
 
 flow/scripts/scan.tcl stitches 16 chains, each within one clock domain: chains 0 to 7 in the canceller, and at the top 8 to 11 on clk_smp, 12 and 13 on clk_stl, 14 on clk_adc and 15 on clk_ring. A flop's domain is found by tracing its clock pin back through buffers, inverters and clock gates to a clock port. Each domain's flops are cut by x into as many regions of equal count as it has chains, and each chain runs down the west half of its region and back up the east half, so that both ends lie towards the scan pins on the north edge. Every synchronizer first stage shifts straight into its own second stage, so none ends a chain. No chain changes clock or edge, so none needs a lockup latch, and the stage stops with an error if one would. The ties that held scan_out low are removed. build/LEVEL/scan_chains.txt lists every chain's flops in shift order.
 
-.. list-table:: Chains (runs/scan-shift-check.rst)
+.. list-table:: Chains (run record Scan chains and the shift simulation)
    :header-rows: 1
 
    * - Chains
@@ -303,40 +378,120 @@ The longest chain sets the load time of a pattern, 767 shifts or 38.4 us at 20 M
 Clock trees
 -----------
 
-The clock tree stage builds the trees with the tool's builder (clkbuf_4, 8 and 16, clusters of up to 20 sinks within 60 um, no non-default rule), balances them, then reads the SDC again with clock_tree_built set so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs setup and then hold at all three corners with the delay cells freed. The stage writes the mean latency of each clock at the level's registers to build/LEVEL/clock_latency.txt, from which the top balances the canceller.
+The clock tree stage builds the trees with the tool's builder (clkbuf_4, 8 and 16, a clkbuf_16 at each root, clusters of up to 20 sinks within 60 um, no non-default rule) and legalizes them. A level's balancing script then runs. The stage reads the SDC again with clock_tree_built set, so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs slew and load, setup and hold with the settings in Repair at each stage before it legalizes again. It writes the mean latency of each clock at the level's registers at ss to build/LEVEL/clock_latency.txt, from which the top balances the canceller.
 
-In the canceller, clk_smp has one tree from its pin at the block's south-east corner, 2.43 ns at ss from the pin to the registers.
+In the canceller, clk_smp has one tree from its pin at the block's south-east corner. Its registers' mean latency at ss was 2.43 ns with placement parasitics in runs core-cts-a to core-cts-c, and the registers lay between 2.487 and 3.102 ns on the routed and extracted database of run signoff-canceller-2.
 
-At the top, clk_smp enters at the notch corner, which is the centre of the L's bounding box, so the builder's first branches from there run along each arm. flow/exc_core.clock_trunks.tcl puts a clkbuf_16 at the pin, which takes the load off the outside driver, and takes the canceller's clock pin off clk_smp before the tree is built. flow/exc_core.clock_balance.tcl then does four things, each measured at ss:
+At the top, clk_smp enters at the notch corner, which is the centre of the L's bounding box, so the builder's first branches from there run along each arm. flow/exc_core.clock_trunks.tcl puts a clkbuf_16 at the pin, which takes the load off the outside driver, and takes the canceller's clock pin off clk_smp before the tree is built. The builder grows trees only on that root buffer's net, on every clock gate's output and on clk_adc, clk_stl and clk_ring, which get local trees from their pins. flow/exc_core.clock_balance.tcl then does four things, each measured at ss with placement parasitics:
 
 #. The canceller gets a trunk of its own, a clkbuf_16 between the pin and its clock pin.
 #. A clock gate whose registers lag the free registers by more than 0.22 ns takes its clock from higher up the tree, from the nearest buffer within 400 um whose input arrives early enough. The builder balances a gate's clock pin against the free registers, so without this the registers behind a large gate arrive later by the gate and its own tree.
-#. Every leaf net whose registers arrive more than 0.45 ns before the latest leaf gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns.
-#. The canceller's trunk, or else the top's tree at its root, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the 2.43 ns inside) lie within 0.08 ns of the mean of the top's. clk_adc gets them at its root until its registers at the crossing to clk_smp are within 0.08 ns of the clk_smp registers at that crossing.
+#. Every leaf net whose registers arrive more than 0.45 ns before the latest leaf gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
+#. The canceller's trunk, or else the top's tree at its root, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.08 ns of the mean of the top's. clk_adc gets them at its root until its registers at the crossing to clk_smp are within 0.08 ns of the clk_smp registers at that crossing. Each balance stops after 40 buffers.
 
-runs/core-clock-tree.rst records the structures tried before this one. Insertion delay at ss stays above the 3.5 ns of the specification: the far ends of the arms lie about 2.9 mm from the pin along the routing, which takes about 3 ns at ss before the leaf levels.
+After routing, the ECO stage gives registers on the trees' branch nets leaf buffers of their own (see Extraction and ECO). The run record Clock tree of exc_core keeps the structures tried before this one (runs core-cts-a to core-cts-c). Insertion delay at ss has stayed above the specification's 3.5 ns, with 3.884 ns on clk_smp in run signoff-core-1. The far ends of the arms lie about 2.9 mm from the pin along the routing, which takes about 3 ns at ss before the leaf levels, and the canceller's registers sit behind its own tree.
 
 Routing
 -------
 
-Signals and clocks route on met1 to met4, and met5 carries power only. The global route stage holds back part of each layer's tracks for pin access (met1 0.5, met2 0.35, met3 0.2, met4 0.15), routes, repairs slew, setup and hold on the global routes, and routes every net again. An incremental re-route of the moved nets had not ended after 15 minutes on the canceller, where the full route takes about 3 (runs/canceller-route-1.rst). Antennas are repaired on the detailed routes: the route stage runs detailed_route, and while check_antennas finds a violation, repair_antennas with sky130_fd_sc_hd__diode_2 and another detailed_route, up to three rounds. The run-time copies of the SRAM LEFs and the canceller's LEF give every input an antenna gate area of 0.06 um2, which the kit's and the abstract's LEFs leave out, so that the repair sees the nets into the macros.
+The global router takes signals on met1 to met4 and clocks on met3 and met4, and met5 carries power only. flow/scripts/global_route.tcl holds back part of each layer's tracks for pin access (met1 0.5, met2 0.35, met3 0.2, met4 0.15) and routes with up to 100 congestion iterations. It reports setup at ss on the global routes, repairs slew and load, setup and hold, legalizes, and routes every net again. An incremental re-route of the moved nets had not ended after 15 minutes on the canceller, where the full route takes about 3 (run canceller-route-1).
 
-The top's SRAMs sit 20 um inside the core's edges. Their idle port's pins, and on the corner SRAMs port 0's controls, face those edges, and with the SRAMs flush the global router found no room to reach them (runs/core-route-1.rst).
+The new routes can detour round congestion, on the canceller up to 1.5 mm on a net of 180 um (run signoff-canceller-2), and no repair has seen them yet. The stage therefore repairs slew and load once more on these final routes. Every cell placed so far is locked while the new cells are legalized, and the nets of the new and changed cells are routed again incrementally. reports/global_route_electrical.rpt lists the violations that remain. Antennas are checked on the global routes (reports/route_antenna_global.rpt) and not repaired there, because the repair's re-route in the congested maze router had not ended after 20 minutes on the canceller's 180 violating nets.
+
+flow/scripts/route.tcl runs detailed_route on the global route's guides for at most 20 passes and saves route_first.odb. When check_antennas then finds a violation, one round of repair_antennas with sky130_fd_sc_hd__diode_2 (30% ratio margin) and a second detailed route follows. Each round routes the whole level again. The run-time copies of the SRAM LEFs and the canceller's LEF give every input an antenna gate area of 0.06 um2, which the kit's and the abstract's LEFs leave out, so that the repair sees the nets into the macros.
 
 Extraction and ECO
 ------------------
 
-flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corner's OpenRCX rules (max for ss, nom for tt, min for ff) into build/LEVEL/spef/, and writes no database: extract_parasitics drops the router's patches from the database in memory, and an ECO database written after it carried 883 met3 minimum-area markers (runs/signoff-1.rst). flow/scripts/eco.tcl reads the routed database with those parasitics, reports setup and hold at each corner, and repairs setup and hold. Only new and resized cells move in legalization, their nets lose their wires, and the global and detailed routers route them again. A pin without an access point next to the changes (DRT-1231) costs its net's wires and another attempt. A level can turn the repairs off (eco_repair), and the stage then only reports: the top does so while its routes carry about 700 router markers beside the turned SRAMs, where the ECO's re-route did not converge.
+flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corner's OpenRCX rules (max for ss, nom for tt, min for ff) into build/LEVEL/spef/, and writes no database. extract_parasitics drops the router's patches from the database in memory, and an ECO database written after it carried 883 met3 minimum-area markers (run signoff-canceller-1).
+
+flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
+
+#. Leaf clock buffers. A register that the tree builder hung on a branch net, beside that branch's clock buffers, sees the branch's long wire and slow edge (clock-pin slew of 190 ps at tt in run signoff-canceller-2). On every clock net that drives both clock buffers and registers other than clock gates, those registers are grouped within 60 um (Manhattan distance from the group's first register), and each group gets a sky130_fd_sc_hd__clkbuf_4 at its centre (clkleaf_N, driving clkleaf_net_N).
+#. repair_design on the extracted parasitics, which show the detours that the routes took, then setup repair and hold repair.
+#. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside the new leaf buffers.
+#. Routing. Every signal and clock net of an added or resized cell loses its wires and is routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
+#. Antennas. When check_antennas finds a violation, one round of diode repair and detailed routing follows (reports/eco_antenna.rpt).
+
+When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log) for it. Any other error stops the stage.
+
+A level can turn the changes off with eco_repair set to 0 in its settings, and ECO_REPAIR=0 on the make command line does the same for one build. The stage then reports the extracted timing and writes the routed database unchanged. Neither level sets eco_repair.
 
 Final database and GDS
 ----------------------
 
-flow/scripts/finish.tcl fills the rows with sky130_fd_sc_hd__fill cells, connects every supply pin and fails on one left unconnected, and writes final.odb, final.def and the netlist final.v (no supplies, fill or taps). flow/scripts/gds.py streams final.def with KLayout, merging the kit's cell GDS, the SRAMs' GDS and at the top the canceller's final.gds. It fails on a missing LEF or GDS, a warning from the DEF reader, a via without geometry, a shape on a layer outside the layer map, a cell without layout, or instance counts that differ from the DEF. No metal fill is added: sign-off's DRC does not read it, and the chip adds its own.
+flow/scripts/finish.tcl fills the rows with sky130_fd_sc_hd__fill cells, connects every supply pin and fails on one left unconnected, and writes final.odb, final.def and the netlist final.v (no supplies, fill or taps). No decap cells are added, since decaps placed after routing can break spacing to the router's wires. It then extracts the final routes once per corner into build/LEVEL/final_spef/. The extraction stage's parasitics predate the ECO's changes, and extraction drops the router's patches from the database in memory, so it comes after the database is written. The canceller's timing views, the hand-off views and the converter timing read final_spef/.
+
+flow/scripts/gds.py streams final.def with KLayout. It reads the technology and cell LEFs and the run-time macro LEFs in build/LEVEL/views/, and fills the cells from the kit's cell GDS, the SRAMs' GDS and at the top the canceller's final.gds. Every cell of the DEF is read as an empty placeholder that the GDS files fill (macro resolution mode 2). The SRAM LEFs have no FOREIGN statement, and in the reader's default mode their LEF pins and obstructions were drawn as the macros' layout, which the kit's GDS could then no longer replace (run record SRAM cells in the merged GDS). The script fails on a missing LEF or GDS, a warning from the DEF reader, a via without geometry, a shape on a layer outside the layer map, a cell without layout, or instance counts that differ from the DEF. No metal fill is added, because the kit's density deck bounds metal from above only and the chip adds its own fill.
 
 Views of the canceller
 ----------------------
 
-The canceller's LEF is written from its power grid stage, since its pins, outline, supply straps and whole-layer obstructions are settled there, so the top can floorplan before the canceller is routed. Its Liberty views are written one corner a session, from the functional SDC without driving cells, with propagated clocks and extracted parasitics on the final database. ABSTRACT_SOURCE names an earlier stage instead: CI times the top's early run with views from the canceller's global placement.
+flow/scripts/abstract.tcl writes the canceller's views, one kind a session, chosen by VIEW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VIEW
+     - Database
+     - Writes
+     - Read by
+   * - lef
+     - pdn.odb
+     - exc_canceller.lef
+     - the top's flow, through a run-time copy with 0.06 um2 of gate area on every input
+   * - antenna
+     - the ABSTRACT_SOURCE database
+     - exc_canceller.antenna.lef
+     - the top's sign-off
+   * - ss, tt, ff
+     - the ABSTRACT_SOURCE database, with final_spef/ of that corner
+     - exc_canceller_ss.lib, _tt.lib, _ff.lib
+     - the top's flow and sign-off, the converter timing
+
+The LEF is written from the power grid stage, since the canceller's pins, outline, supply straps and whole-layer obstructions are settled there, so the top can floorplan before the canceller is routed.
+
+The antenna LEF is that abstract with the antenna areas of the block's pins, which write_abstract_lef leaves out. Each input gets the gate areas of the cell inputs on its net inside the block, and each output the diffusion area of its driver, as the kit's cell LEF gives them. A pin that reaches no cell is listed and left without an area, and a pin that reaches cells without an area stops the session.
+
+The Liberty views are written one corner a session, because with several corners loaded every view got the slow corner's clock-to-output. Each session reads the finish stage's parasitics of its corner. An extraction in the same session fills only the database, and views timed that way had no wire delay (0.016 pF on clk_smp against 0.131 pF extracted, run liberty-check-1). Nothing may be timed before write_timing_model, so the session reads only the SDC's clocks, case analysis and derates. It cuts the SDC before its port budgets, which time the design to find the mean clock arrival, and drops set_load, because a model timed with the output load kept its delay in the clock-to-output (48 ps at ss) and the top adds its own load. With timing_view set the SDC also leaves out its driving cells, which write_timing_model would count into every arc. The supply pins are taken out of the views, and an output that a tie cell drives inside the block (scan_out until the chains are stitched) is written as a constant. ABSTRACT_SOURCE can name an earlier stage, whose parasitics are estimated, and CI times the top's early run with views from the canceller's global placement.
+
+Hand-off views
+--------------
+
+make views writes each level's hand-off views into build/views/LEVEL/ from its final files in build/, or in the folder that VIEWS_SOURCE names. Each view is redone when the content of its inputs changes, with its hash and log in build/views/state/. The top's views are timed with the canceller's hand-off Liberty view of the same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Script
+     - Content
+   * - LEVEL.v, LEVEL.gds
+     - copies
+     - final.v and final.gds
+   * - LEVEL_CORNER.spef
+     - copy
+     - final_spef/CORNER.spef
+   * - LEVEL.lef
+     - scripts/view_lef.tcl
+     - the abstract of final.odb, with the antenna gate and diffusion areas of the cell and macro pins on each signal pin's net, and the obstruction drawn as the outline's polygon where the outline is not a rectangle, so that the top's notch and the pins on its edges stay open
+   * - LEVEL.MODE.CORNER.sdc
+     - scripts/handoff_sdc.tcl
+     - the project's SDC of that mode as the timer holds it on final.odb with the corner's parasitics, grouped by interface, each budget that names a reference pin written as a plain number (the budget and that pin's clock arrival at the corner), and the port drivers left out when timing_view is set
+   * - LEVEL_CORNER.lib
+     - scripts/view_liberty.tcl
+     - write_timing_model on final.odb with the corner's parasitics and the functional hand-off SDC without port drivers, one corner a session, supply pins removed
+
+Every session of one corner (scripts/view_session.tcl) stops on a net that has loads and no parasitics or only part of them.
+
+When every view is written, make views runs the Liberty check of each level and corner and fails if any failed. scripts/liberty_check.tcl times two designs alike in OpenSTA: the hand-off netlist with its SPEF (at the top with the canceller linked as a module under its own SPEF), and a wrapper that holds only the view. Clocks are propagated from their ports without derate, uncertainty or driver, every interface port has zero delay against its clock, and outputs carry 10 fF. For every interface port and edge the check compares the setup and hold constraints of inputs and the latest and earliest clock-to-output of outputs. It fails on a difference over 10 ps, an arc that only one side has, or a file that cannot be read. make liberty-check-bad sets one setup arc of adapt in the canceller's ss view to -1 ns (tests/cases/liberty_check/edit_arc.sed) and must fail. In run liberty-check-1 the canceller's views agreed within 1 ps, and the top's failed on the scan chains through the canceller (up to 0.210 ns at ss), because write_timing_model gives every check arc one value for ideal edges at the canceller's pins.
+
+Converter timing
+----------------
+
+views/converters/ holds the converter views. exc_adc_late.lib and exc_adc_early.lib give the ADC's 14 adc_data outputs as valid 8.4 ns at the latest and 0.5 ns at the earliest after its clock edge, and are read with -max and -min. exc_dac.lib gives the DAC's 33 inputs a setup of 4.2 ns and a hold of 0.6 ns at its clock pin and 10 fF each. exc_converter_bench.v instantiates exc_core with the ADC and DAC on its ports, both converter clocks ideal.
+
+make converter-timing runs scripts/converter_timing.tcl in OpenSTA. At each of ss, tt and ff it times two designs side by side, exc_core alone under its functional SDC and the bench with the converter views. Both read exc_core's final.v and final_spef/ of the corner, the canceller's Liberty view of the corner and the SRAM run-time views. The script compares the setup and hold slack of every ADC and DAC port between the two, and fails on a difference over 15 ps, on a missing session, file, port or path, or when the two designs' parasitics differ by more than the bench's two ideal converter clocks. CONVERTER_SOURCE names the folder that holds exc_core/ and exc_canceller/ (default build), and the logs go to build/converter_timing/. make converter-timing-bad uses a DAC view with a setup of 3.2 ns (tests/cases/converters/exc_dac_setup_3p2.lib) and must fail on the DAC setup rows.
 
 Checks of the floorplan
 -----------------------
@@ -352,15 +507,15 @@ scripts/check_floorplan.tcl reads a placed database and the level's settings and
      - both levels' standard cells and the SRAMs over the L lie between 40% and 52% at the top, the cells over the core between 50% and 70% in the canceller
    * - outline, notch
      - the die is the settings' L, and no row or cell lies in the notch
-   * - macro
-     - ten macros at the top, each fixed, inside the core and out of the notch, on the manufacturing grid, at least 60 um from the others, every SRAM's top edge 0.8 to 1.5 um above a multiple of 6.9 um and its port 0 (found from a pin's position) facing the planned side
+   * - macro_count, macro
+     - ten macros at the top, each fixed, inside the core and out of the notch, on the manufacturing grid, at least 60 um from the others, every SRAM upright or flipped, its top edge 0.8 to 1.5 um above a multiple of 6.9 um and its port 0 (found from a pin's position) facing the planned side
    * - keep_out, channels
      - no standard cell within 2 um of a macro, and a soft blockage over the channels
-   * - pin_sides
+   * - pin_sides, clock_entry
      - every port on its planned edge, on met2 or met3, and clk_smp within 100 um of the notch corner
-   * - scan_flops, scan_chains
-     - every flop a scan flop; the chains traced from each scan_in through SCD and Q to its scan_out, their count per level, each in one clock domain, none ending on a synchronizer's first stage, and every scan flop on exactly one chain
+   * - scan_flops, scan_chains, scan_domains, scan_synchronizers, scan_coverage
+     - every flop a scan flop, the chains traced from each scan_in through SCD and Q to its scan_out with their count per level, each chain in one clock domain, none ending on a synchronizer's first stage, and every scan flop on exactly one chain
    * - routing_layers
-     - signals and clocks on met1 to met4, and no signal shape on met5
+     - signals on met1 to met4 and clocks below met5 in the settings, and no signal wire or pin on met5 (routed wires are read with a wire decoder)
 
-Each check was seen to fail once on a deliberately wrong input (runs/floorplan-check-failures.rst, runs/floorplan-check-mirrored-sram.rst and, for the chains, runs/scan-shift-check.rst). CI runs the check on the canceller's stitched database.
+Each check was seen to fail once on a deliberately wrong input (run checks-bad-inputs, the run record Floorplan check on a mirrored SRAM and, for the chains, the run record Scan chains and the shift simulation). No run record yet shows the rule against SRAMs turned by 90 degrees failing. CI runs the check on the canceller's stitched database.
