@@ -107,3 +107,5 @@ Not checked
 - The top's resets and pps_in, which carry set_max_delay alone, are not compared. Views exist for the functional mode only.
 - The extraction stage reads the routed database. The views session fails on a loaded net without parasitics, but a net that the ECO stage routed again under its old name would keep its old parasitics unnoticed.
 - The SRAMs are timed by their typical view at every corner, so figures through them are estimates.
+
+After this run the view sessions and make views were moved to the finish stage's extraction of the final routes (final_spef/), which comes after the ECO, and the flow's own canceller views to the same parasitics and to a session that times nothing before write_timing_model (run record "Canceller timing views and the top's hold misses on its outputs"). The figures above are from the extraction stage's SPEF of the first routed top and canceller.
