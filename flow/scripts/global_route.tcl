@@ -13,9 +13,11 @@ set block [ord::get_db_block]
 
 # global route
 # Lower layers keep part of their tracks for pin access, which the detailed router needs most
-# on met1 and met2 under the dense canceller logic.
+# on met1 and met2 under the dense canceller logic. met3 and met4 keep little: with 0.2 and 0.15
+# the top's global route overflowed by 20 where the SRAMs' control pins face the 20 um strip
+# along the core's west edge (run core-route-3).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_adjustments {met1 0.5 met2 0.35 met3 0.2 met4 0.15}
+set route_adjustments {met1 0.5 met2 0.35 met3 0.1 met4 0.05}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
