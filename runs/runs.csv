@@ -26,3 +26,10 @@ core-route-2,exc_core,"detailed route, 1 antenna round (20 passes)",,,,0.049,0.0
 signoff-canceller-1,exc_canceller,whole sign-off (ECO database without router patches),,,,,,,,,893,signoff-1.rst
 signoff-canceller-2,exc_canceller,whole sign-off,36208,294178,67.3,0.749,0.0,0.058,,0,0,signoff-1.rst
 signoff-core-1,exc_core,whole sign-off,26952,297050,38.8,1.327,0.0,-0.080,,0,194 DRC; 315 router,signoff-1.rst
+canceller-eco-1a,exc_canceller,"ECO on the old routes: slew/load repair and leaf clock buffers (not taken, DRT-0206)",,,,,,,,,,canceller-eco-1.rst
+canceller-eco-1b,exc_canceller,"ECO on the old routes: leaf clock buffers (not taken, 557 router violations)",,,,,,,,,557,canceller-eco-1.rst
+signoff-canceller-3,exc_canceller,"whole sign-off (routes of signoff-canceller-2, ECO report only, views from the final routes)",36208,294178,67.3,0.749,0.0,0.058,,0,0,canceller-views.rst
+core-place-2,exc_core,"placement, SRAMs upright or flipped",,3253397,38,0.155,0.0,-0.692,,,,core-floorplan-upright.rst
+core-cts-d,exc_core,clock tree,,3291245,39,0.077,0.0,0.073,,,,core-floorplan-upright.rst
+core-route-3,exc_core,global route (overflow),,,,,,,,20,,core-floorplan-upright.rst
+core-route-4,exc_core,"global route, met3/met4 reserve 0.1/0.05, second repair on the final routes",,3293848,39,0.088,0.0,0.075,,0,,core-floorplan-upright.rst
