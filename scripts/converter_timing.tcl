@@ -1,16 +1,4 @@
-proc setting {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc need {path} {
-    if {![file readable $path]} {
-        error "missing file: $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set source_dir [setting SOURCE_DIR build]
 set work_dir [setting WORK_DIR build/converter_timing]

@@ -1,16 +1,4 @@
-proc setting {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc need {path} {
-    if {![file readable $path]} {
-        error "missing file: $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set top exc_core
 set block exc_canceller
@@ -82,22 +70,6 @@ foreach corner $corners {
 }
 
 # Drivers that have no parasitics and no load (unused tie and SRAM outputs) are left out.
-proc wire_loads {name} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [sta::get_port_pin [get_ports $name]]
-    }
-    set count 0
-    foreach vertex [$pin vertices] {
-        set edges [$vertex out_edge_iterator]
-        while {[$edges has_next]} {
-            incr count [expr {[[$edges next] role] eq "wire"}]
-        }
-        $edges finish
-    }
-    return $count
-}
-
 set unannotated 0
 foreach corner $corners {
     sta::redirect_string_begin

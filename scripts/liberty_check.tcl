@@ -1,16 +1,4 @@
-proc setting {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc need {path} {
-    if {![file readable $path]} {
-        error "missing file: $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set level [setting LEVEL exc_canceller]
 set corner [setting CORNER ss]
@@ -80,22 +68,6 @@ if {$level eq "exc_core"} {
 }
 
 # drivers without a load (the tree's dummy loads, unread inputs) need no parasitics
-proc wire_loads {name} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [sta::get_port_pin [get_ports $name]]
-    }
-    set count 0
-    foreach vertex [$pin vertices] {
-        set edges [$vertex out_edge_iterator]
-        while {[$edges has_next]} {
-            incr count [expr {[[$edges next] role] eq "wire"}]
-        }
-        $edges finish
-    }
-    return $count
-}
-
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set lines [split [sta::redirect_string_end] "\n"]
