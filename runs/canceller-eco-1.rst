@@ -38,3 +38,5 @@ Both repairs were tried as an ECO on the canceller's existing routes. Neither re
      - completed, but with 557 violations left after 20 iterations (517 shorts, 40 spacing)
 
 The canceller therefore keeps the routed database of signoff-canceller-2 for this round, built with ``ECO_REPAIR=0`` so that the ECO stage only reports, and its transition and clock-pin slew misses stay in signoff/pending. The ECO stage learned two things on the way, both committed: a net that the router leaves broken is found in the stage's log (the router prints its name outside the logger) and routed again, and clock nets whose cells changed lose their wires like signal nets. Whether the global route stage's repair and the ECO's leaf buffers close both items is decided by the canceller's next build from its placement.
+
+The top's ECO on its fresh routes (run core-eco-1) met the same limit. It added 72 leaf buffers and one hold buffer and routed 111 nets again; after one DRT-1231 retry the router stayed at 58 violations (49 met1 shorts, 5 met1 spacing, 2 met2 shorts, one mcon short and one cut spacing) for its last iterations, against 9 after the route stage. That run was stopped and the top was finished with ``ECO_REPAIR=0``, so its ECO stage also only reports this round. The shorts are on met1, where a new cell's pins meet wires of untouched nets that already ran over its site; the stage destroys the wires of touched nets only. Ripping up the nets whose met1 wires cross each new cell's footprint is the next change to the ECO stage, and is not yet made.
