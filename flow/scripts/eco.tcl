@@ -23,26 +23,38 @@ foreach corner $corners {
         [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
 }
 
-# Only new and resized cells may move: every other cell is locked around legalization.
-set fixed {}
+set placed {}
+set masters {}
+set locations {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend fixed $inst
+        lappend placed $inst
+    }
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+# Cells that an earlier stage resized in place can overlap their neighbours. Legalization moves
+# them, and their nets are routed again with the ECO's own changes (12 such cells at the top
+# after the global route stage's second repair, run core-route-4).
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+set moved {}
+foreach inst $placed {
+    if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+        lappend moved $inst
     }
 }
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+puts "eco: [llength $moved] cells moved in legalization"
 
 # A level, or ECO_REPAIR=0 for one run, can turn the repairs off, and the stage then reports the
-# extracted timing only.
+# extracted timing and mends overlaps only.
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set eco_repair 0
 }
 if {![info exists eco_repair] || $eco_repair} {
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
 # registers on the branches of a clock tree
 # A register hung on a branch net, beside that branch's clock buffers, sees its long wire and
 # slow edge. Each group of such registers within a leaf diameter gets a clock buffer of its own.
@@ -107,12 +119,16 @@ repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03
 set_dont_use $delay_cells
+}
 
-# cells that repair added or resized, and their nets
+# cells that repair added, resized or legalization moved, and their nets
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || [dict get $locations $name] ne [$inst getLocation]} {
+        dict set changed $name 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -123,6 +139,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $touched] nets touched"
 
+# Only new, resized and moved cells may move: every other cell is locked around legalization.
+set fixed {}
+foreach inst $placed {
+    if {![dict exists $changed [$inst getName]]} {
+        lappend fixed $inst
+    }
+}
 if {[dict size $touched]} {
     foreach inst $fixed {
         $inst setPlacementStatus LOCKED
@@ -189,6 +212,7 @@ if {[dict size $touched]} {
         detailed_route {*}$route_args
     }
     check_antennas -report_file $report_dir/eco_antenna.rpt
-}
+} else {
+    global_route -end_incremental
 }
 write_db $build_dir/eco.odb

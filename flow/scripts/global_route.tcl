@@ -48,18 +48,27 @@ report_worst_slack -min -digits 3
 # (run signoff-canceller-2), and no repair has seen them yet. Slew and load are repaired once
 # more on these routes, only the new cells move, and their nets are routed again incrementally.
 set placed {}
+set masters {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         lappend placed $inst
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 }
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+# Resized cells must move too: locked in place they overlapped their neighbours (run core-route-4).
+set fixed {}
 foreach inst $placed {
+    if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+        lappend fixed $inst
+    }
+}
+foreach inst $fixed {
     $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $placed {
+foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_final.rpt
