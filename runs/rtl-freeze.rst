@@ -24,3 +24,12 @@ The first whole runs of both levels called for no change to the RTL. Equivalence
 The six branches that the top's bench does not reach are the saturations of the canceller's estimate, error and coefficients (rtl/exc_canceller.v lines 211, 212, 217, 218, 291 and 292). The canceller's own bench reaches them against its model (runs/coverage.rst).
 
 From here on a change to rtl/ needs a reason from a report, a review finding or a failing test, and gets a record in runs/ that names it.
+
+Change after freeze: canceller schedule assertions after a first reset
+----------------------------------------------------------------------
+
+Reason: the top's gate simulation in signoff-core-1 failed. From random register starts (seeds 1 and 3, and all ones) the canceller's slot_start assertion fired at the first clk_smp edge, before any reset, because the assertions were qualified by rst_smp_n alone and the canceller's reset input comes out of the top's reset synchronizer at whatever value its registers start with.
+
+Change (commit e909b25): the two schedule assertions of rtl/exc_canceller.v are also qualified by reset_seen, a register that a clk_smp edge with rst_smp_n low sets. The register and both assertions stand inside `ifndef SYNTHESIS, so the synthesized netlist has no new cell. Synthesis reads the assertions as ignored, and the canceller's netlist of the freeze still stands in its layout; Yosys numbers the cells of the changed file differently, so a clean build will place an equivalent netlist with other cell names.
+
+Tests: tests/unit/canceller, case wrong_slot, drives slot_start at slot cycle 30 after a reset and passes only if the slot_start assertion fires there; case random_start runs from random starts (seeds 1, 2 and 3, and all ones) with 40 slot_start pulses before the first reset and passes only if no assertion fires. With the assertion removed, wrong_slot fails; on the RTL before this change, every random_start run fails. The top's gate simulation passes in signoff-core-2.
