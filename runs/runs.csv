@@ -33,3 +33,6 @@ core-place-2,exc_core,"placement, SRAMs upright or flipped",,3253397,38,0.155,0.
 core-cts-d,exc_core,clock tree,,3291245,39,0.077,0.0,0.073,,,,core-floorplan-upright.rst
 core-route-3,exc_core,global route (overflow),,,,,,,,20,,core-floorplan-upright.rst
 core-route-4,exc_core,"global route, met3/met4 reserve 0.1/0.05, second repair on the final routes",,3293848,39,0.088,0.0,0.075,,0,,core-floorplan-upright.rst
+core-route-5,exc_core,"detailed route, 20 passes, one antenna round",,,,,,,,0,9,core-floorplan-upright.rst
+core-eco-1,exc_core,"ECO: leaf clock buffers and repairs (not taken, 58 router violations)",,,,,,,,,58,canceller-eco-1.rst
+core-eco-2,exc_core,"ECO: 18 overlapping cells legalized and their nets routed again, repairs off",,,,1.241,0.0,0.062,,,0,signoff-2.rst
