@@ -109,3 +109,14 @@ Not checked
 - The SRAMs are timed by their typical view at every corner, so figures through them are estimates.
 
 After this run the view sessions and make views were moved to the finish stage's extraction of the final routes (final_spef/), which comes after the ECO, and the flow's own canceller views to the same parasitics and to a session that times nothing before write_timing_model (run record "Canceller timing views and the top's hold misses on its outputs"). The figures above are from the extraction stage's SPEF of the first routed top and canceller.
+
+Second run, on the final databases (liberty-check-2)
+----------------------------------------------------
+
+``make views`` on the databases of signoff-canceller-3 and signoff-core-2 (finish-stage parasitics) wrote every view of both levels. The canceller's views agree with flat timing on every interface at ss, tt and ff. exc_core's agree on the ADC, DAC, STL, ring and the scan chains outside the canceller, and disagree only on the scan arcs of chains 0 to 7 through the canceller, as in the first run::
+
+    Scan0-11   ss     setup    -0.598   -0.493   -0.185  scan_in[2] rise    FAIL
+    Scan0-11   tt     setup    -0.477   -0.414   -0.063  scan_in[7] fall    FAIL
+    Scan0-11   ff     setup    -0.358   -0.322   -0.038  scan_in[2] fall    FAIL
+
+The miss stays listed in signoff/pending.
