@@ -170,3 +170,32 @@ Not checked
 -----------
 
 Only the func mode was timed, since the converter paths carry no data in shift. The bench's constraints repeat the SDC's clock periods, uncertainty and derates rather than reading them, so a change to those in the SDC shows as a disagreement here. The ADC views' drive was set against this layout's port nets. The SDC counts the converter budgets from the ideal clock edge, while exc_core's own clock pins see the buf_4 driver's load delay (0.36 ns on clk_smp and 0.08 ns on clk_adc at ss); the bench reproduces this and does not judge it. The run was not repeated on the database that build/ is being rebuilt into.
+
+Run on the final top of signoff-core-2
+--------------------------------------
+
+``make converter-timing`` on the database of signoff-core-2 (finish-stage parasitics) passed at every corner; the worst converter-port slacks under the SDC and under the views are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ADC setup
+     - ADC hold
+     - DAC setup
+     - DAC hold
+   * - ss
+     - 12.974 / 12.984
+     - 0.746 / 0.736
+     - 1.635 / 1.635
+     - 4.252 / 4.252
+   * - tt
+     - 14.391 / 14.388
+     - 0.441 / 0.446
+     - 4.258 / 4.258
+     - 2.016 / 2.016
+   * - ff
+     - 14.726 / 14.718
+     - 0.490 / 0.499
+     - 5.346 / 5.346
+     - 1.064 / 1.064
