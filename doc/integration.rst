@@ -81,6 +81,38 @@ Clocks
 
 clk_adc rises with every second rising edge of clk_smp, and every path between the two is timed single-cycle against that phase at the block's pins. The chip must deliver both clocks to the block's pins with the edge alignment that the synthesizer gives them. The converters take their clocks straight from the synthesizer, and the ADC and DAC budgets are counted from clk_adc and clk_smp at the block's pins. Any difference in arrival between a converter's clock pin and the block's clock pin therefore comes off those budgets, so the chip must route each clock to the converter and to the block with matched delay. clk_stl and clk_ring are asynchronous to clk_smp and to each other, and their budgets are counted from their own trees inside the block, which the Liberty views include.
 
+Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-2 and signoff-canceller-3, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss (earliest to latest)
+     - tt
+     - ff
+   * - clk_smp, registers of both levels
+     - 3.603 to 4.375
+     - 2.033 to 2.399
+     - 1.348 to 1.570
+   * - clk_smp, SRAM clock pins
+     - 2.475 to 3.256
+     - 1.388 to 1.856
+     - 0.907 to 1.210
+   * - clk_adc
+     - 3.514 to 3.987
+     - 1.926 to 2.166
+     - 1.284 to 1.438
+   * - clk_stl
+     - 2.087 to 2.282
+     - 1.168 to 1.269
+     - 0.791 to 0.848
+   * - clk_ring
+     - 1.991 to 2.270
+     - 1.088 to 1.226
+     - 0.716 to 0.799
+
+At ss the clk_smp and clk_adc figures exceed the specification's limits of 3.5 ns and 3.0 ns, which is an open item of the block.
+
 Port budgets
 ------------
 
@@ -205,6 +237,8 @@ Supply
 The block has one supply pair, vccd1 and vssd1, and its supply pins are its met5 straps. The straps run level (east to west), 3.2 um wide, with one strap of each net every 40.8 um, and meet the block's met4 straps (1.6 um wide, 54.4 um pitch) and met1 rails below. The SRAM rings and exc_canceller's met4 straps are joined to the met5 straps inside the block. The chip connects its supply network to these met5 straps.
 
 The specification's static IR-drop limit of 3% per rail is shared as 2% inside exc_core and 1% inside exc_canceller, because the drops of the two levels add. Both levels' drops are counted from their own supply pins, with each SRAM taken at 3 mW, so the drop of the chip's network up to the block's met5 pins is the chip's to budget.
+
+In signoff-core-2 and signoff-canceller-3 the static drop was 0.029% inside exc_core and 0.015% inside exc_canceller (0.043% together), and the core drew 92.1 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.3 mW; the SRAMs enter at their typical-only views, so these figures are estimates.
 
 Converter timing views
 ----------------------
