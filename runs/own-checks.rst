@@ -121,3 +121,24 @@ Each script was run once on an input made wrong on purpose. Every case ended wit
 Two traps of the installed OpenSTA shaped flat_timing. A second read_spef with -corner replaces the corner's parasitics instead of adding to them, which left 21,650 drivers unannotated, most of them in the top, once the canceller's file was read. The canceller's file is therefore read with -name set to the corner, which adds to the parasitics that the first read created. link_design returns 0 on a failure without raising an error, so the script tests its result.
 
 The scripts have not yet run on a whole sign-off run of either level, on a routed top, or on a top with its clock trees. No flat figure, clk_smp/clk_adc crossing skew or IR share of the top above is therefore a measurement of the design. In the placed top the crossing part of clock_report found 35 clk_smp and 35 clk_adc registers, timed without a tree.
+
+Runs on signoff-core-2 and signoff-canceller-3
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scripts/flat_timing.tcl, func
+     - PASS, setup +0.749 / +3.660 / +4.176 ns, hold +0.309 / +0.132 / +0.060 ns (ss / tt / ff), equal to the top timed with the canceller's views
+   * - scripts/flat_timing.tcl, shift
+     - PASS, setup +21.374 / +22.662 / +23.177 ns, hold +0.309 / +0.132 / +0.060 ns
+   * - scripts/hold_area.tcl
+     - PASS, 0.23% in the canceller, 0.59% at the top, at every corner
+   * - scripts/ir_share.py
+     - PASS, 0.015% + 0.029% against 1% + 2%
+   * - scripts/clock_report.tcl
+     - FAIL, clk_smp insertion 4.375 ns and skew 0.772 ns (1.900 with the SRAM clock pins) at ss, clk_adc insertion 3.987 ns at ss, canceller skew 0.615 ns at ss; crossing skew 0.213 ns passes
+   * - tests/scan_shift (``make scan-shift``)
+     - PASS, 8 canceller chains alone and 16 chains with the canceller inside the top

@@ -36,3 +36,5 @@ core-route-4,exc_core,"global route, met3/met4 reserve 0.1/0.05, second repair o
 core-route-5,exc_core,"detailed route, 20 passes, one antenna round",,,,,,,,0,9,core-floorplan-upright.rst
 core-eco-1,exc_core,"ECO: leaf clock buffers and repairs (not taken, 58 router violations)",,,,,,,,,58,canceller-eco-1.rst
 core-eco-2,exc_core,"ECO: 18 overlapping cells legalized and their nets routed again, repairs off",,,,1.241,0.0,0.062,,,0,signoff-2.rst
+signoff-core-2,exc_core,whole sign-off (upright floorplan; verdict FAIL on four stale pending rows),27517,312706,39.0,1.192,0.0,0.060,,0,0,signoff-2.rst
+signoff-core-2b,exc_core,"sign-off of slack and routing alone, pending rows updated",,,,1.192,0.0,0.060,,,,signoff-2.rst
