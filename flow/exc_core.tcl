@@ -22,7 +22,7 @@ set sram_sizes {
 }
 
 # An SRAM whose top edge lies 0.8 to 1.5 um above a multiple of 6.9 um routes at its pins;
-# others overflowed. Rows are counted so that the core top, where the north SRAMs sit flush, is such an edge.
+# others overflowed. The SRAM rows are placed on such edges, counted from the core top less the inset.
 set sram_edge_step 6.9
 set sram_edge_offset 1.0
 set core_rows [expr {round(($die_height_target - 2 * $core_margin_y) / $row_height)}]
