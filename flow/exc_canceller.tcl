@@ -9,7 +9,10 @@ set sram_masters {}
 set block_masters {}
 
 # floorplan
-set core_utilization 0.57
+# The placer cannot spread the canceller below a density of 0.65 (GPL-0302), and repair and the
+# tree then took it to 68%, with 91% in the corner under the test pins where the first global
+# route overflowed by 117 (run canceller-route-3), so the core is sized for 53% of synthesized area.
+set core_utilization 0.53
 set core_aspect 1.0
 set core_margin_x 5.52
 set core_margin_y 5.44

@@ -220,6 +220,33 @@ for {set round 0} {$round < $balance_limit} {incr round} {
     estimate_parasitics -placement
 }
 
+# SRAM clock pins
+# The SRAMs' clock pins are sinks of clk_smp and count in its skew, but the builder ends them on
+# short branches, 0.9 to 1.7 ns ahead of the registers at the slow corner (run signoff-core-2).
+# Each gets buffers beside its pin until it lies within half the leaf band below the registers'
+# mean. The read data, a half-cycle path, had 2.4 ns to spare.
+set top_latency [mean_latency $top_registers $smp_period]
+foreach pin [all_registers -clock clk_smp -clock_pins] {
+    set instance [get_cells -of_objects $pin]
+    if {![string match sky130_sram_* [get_property $instance ref_name]] || [get_property $pin lib_pin_name] ne "clk0"} {
+        continue
+    }
+    set start [pin_latency $pin $smp_period]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set steps 0
+    while {$steps < $balance_limit && [pin_latency $pin $smp_period] < $top_latency - $leaf_band / 2} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+            -buffer_name clock_balance_sram_[incr balance_count(sram)]
+        estimate_parasitics -placement
+        incr steps
+    }
+    puts [format "SRAM %s: clock pin from %.3f to %.3f ns with %d buffers, registers %.3f ns" \
+        [get_full_name $instance] $start [pin_latency $pin $smp_period] $steps $top_latency]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # clk_adc against clk_smp at the registers where they meet
 set adc_period [get_property [get_clocks clk_adc] period]
 set smp_crossing {}

@@ -137,3 +137,9 @@ set timing_driven_placement 0
 set clock_plan_script flow/exc_core.clock_trunks.tcl
 set clock_balance_script flow/exc_core.clock_balance.tcl
 
+# routing
+# The scan inputs and the transmit samples into the canceller kept antenna misses on met2 with
+# 22 diodes each after the detailed routes' repair (17 nets, run signoff-core-2), so the global
+# routes are repaired as well, where a long run can move up a layer.
+set global_antenna_repair 1
+

@@ -23,6 +23,7 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_cell sky130_fd_sc_hd__conb_1
 set driver_cell sky130_fd_sc_hd__buf_4
+set diode_cell sky130_fd_sc_hd__diode_2
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__macro_sparecell

@@ -35,6 +35,71 @@ if {[llength $tree_nets]} {
 }
 clock_tree_synthesis {*}$tree_args
 
+# registers on the branches of the tree
+# The builder hangs some registers on branch nets beside that branch's clock buffers, where
+# they see its long wire and slow edge (clock-pin slew up to 190 ps at tt against 150, run
+# signoff-canceller-3). Each group of such registers within a leaf diameter gets a clock buffer
+# of its own, before legalization and routing, sized by the group's count.
+set leaf_cells {6 sky130_fd_sc_hd__clkbuf_4 12 sky130_fd_sc_hd__clkbuf_8 20 sky130_fd_sc_hd__clkbuf_16}
+set leaf_diameter $clock_cluster_diameter
+set leaf_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && [$master getType] eq "CORE" && ![string match *dlclkp* [$master getName]]} {
+            lappend registers $iterm
+        } elseif {[string match *clkbuf* [$master getName]]} {
+            incr buffers
+        }
+    }
+    if {!$buffers || ![llength $registers]} {
+        continue
+    }
+    while {[llength $registers]} {
+        lassign [[lindex $registers 0] getAvgXY] found seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found x y
+            if {[llength $group] < $clock_cluster_size
+                    && abs($x - $seed_x) + abs($y - $seed_y) <= [ord::microns_to_dbu $leaf_diameter]} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set registers $rest
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+            [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+        foreach {count leaf_cell} $leaf_cells {
+            if {[llength $group] <= $count} {
+                break
+            }
+        }
+        insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location $location \
+            -buffer_name clkleaf_$leaf_count -net_name clkleaf_net_$leaf_count
+        incr leaf_count
+    }
+}
+puts "cts: $leaf_count leaf buffers for registers on clock branches"
+
 # The trunks and hand-balanced branches were placed where they belong; legalization moves
 # them by a site or two at most.
 detailed_placement

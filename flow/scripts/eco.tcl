@@ -55,70 +55,13 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set eco_repair 0
 }
 if {![info exists eco_repair] || $eco_repair} {
-# registers on the branches of a clock tree
-# A register hung on a branch net, beside that branch's clock buffers, sees its long wire and
-# slow edge. Each group of such registers within a leaf diameter gets a clock buffer of its own.
-set leaf_cell sky130_fd_sc_hd__clkbuf_4
-set leaf_diameter 60.0
-set leaf_count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set registers {}
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
-            lappend registers $iterm
-        } elseif {[string match *clkbuf* [$master getName]]} {
-            incr buffers
-        }
-    }
-    if {!$buffers || ![llength $registers]} {
-        continue
-    }
-    while {[llength $registers]} {
-        lassign [[lindex $registers 0] getAvgXY] found seed_x seed_y
-        set group {}
-        set rest {}
-        foreach iterm $registers {
-            lassign [$iterm getAvgXY] found x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= [ord::microns_to_dbu $leaf_diameter]} {
-                lappend group $iterm
-            } else {
-                lappend rest $iterm
-            }
-        }
-        set registers $rest
-        set pins {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-            [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-        insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location $location \
-            -buffer_name clkleaf_$leaf_count -net_name clkleaf_net_$leaf_count
-        incr leaf_count
-    }
-}
-puts "eco: $leaf_count leaf buffers for registers on clock branches"
-
-# Slew and load are repaired on the extracted parasitics, which show the detours that the
-# routes took, with a small margin for the new routes.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.03
-set_dont_use $delay_cells
+    # Slew and load are repaired on the extracted parasitics, which show the detours that the
+    # routes took, with a small margin for the new routes.
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 0.03
+    set_dont_use $delay_cells
 }
 
 # cells that repair added, resized or legalization moved, and their nets
@@ -159,6 +102,93 @@ if {[dict size $touched]} {
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }
+
+    # Wires of other nets that cross a new or moved cell on li1 or met1 would short to its pins
+    # and rails, and the router left such shorts in place (557 after 20 passes on the canceller,
+    # run canceller-eco-1b). Those nets are routed again as well.
+    # the cells' boxes, filed by bins of 20 um
+    set bin [ord::microns_to_dbu 20]
+    set boxes {}
+    dict for {name flag} $changed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                dict lappend boxes $x,$y $corners
+            }
+        }
+    }
+    set low_layers {li1 met1}
+    set crossing 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set hit 0
+        set layer ""
+        set last {}
+        $decoder begin $wire
+        while {!$hit} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+                set last {}
+                continue
+            } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+                # a via joins the layer below to the next one, at the last point
+                set below $layer
+                set layer [[$decoder getLayer] getName]
+                if {$below in $low_layers && [llength $last]} {
+                    set segment [list {*}$last {*}$last]
+                } else {
+                    continue
+                }
+            } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {![llength $last] || $layer ni $low_layers} {
+                    set last $point
+                    continue
+                }
+                set segment [list {*}$last {*}$point]
+                set last $point
+            } else {
+                continue
+            }
+            lassign $segment x1 y1 x2 y2
+            set seg_x_min [expr {min($x1, $x2) - 200}]
+            set seg_x_max [expr {max($x1, $x2) + 200}]
+            set seg_y_min [expr {min($y1, $y2) - 200}]
+            set seg_y_max [expr {max($y1, $y2) + 200}]
+            for {set x [expr {$seg_x_min / $bin}]} {!$hit && $x <= $seg_x_max / $bin} {incr x} {
+                for {set y [expr {$seg_y_min / $bin}]} {!$hit && $y <= $seg_y_max / $bin} {incr y} {
+                    if {![dict exists $boxes $x,$y]} {
+                        continue
+                    }
+                    foreach box [dict get $boxes $x,$y] {
+                        lassign $box x_min y_min x_max y_max
+                        if {$seg_x_min < $x_max && $seg_x_max > $x_min && $seg_y_min < $y_max && $seg_y_max > $y_min} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set touched [$net getName] $net
+            incr crossing
+        }
+    }
+    puts "eco: $crossing more nets cross the new or moved cells on li1 or met1"
 
     # the touched nets lose their wires and are routed again, the others keep theirs
     dict for {name net} $touched {
@@ -208,7 +238,7 @@ if {[dict size $touched]} {
         }
     }
     if {[check_antennas]} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        repair_antennas $diode_cell -ratio_margin 30
         detailed_route {*}$route_args
     }
     check_antennas -report_file $report_dir/eco_antenna.rpt

@@ -77,8 +77,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 # Antennas are repaired on the detailed routes. Repair on the global routes re-routed every
 # net that the diodes' legalization moved, in the congested maze router, and had not ended
-# after 20 minutes on the canceller's 180 violating nets. The SRAM and canceller inputs carry
-# the gate area from the run-time LEF copies.
+# after 20 minutes on the canceller's 180 violating nets. A level with room for it repairs here
+# too, since only this repair can lift a long run to a higher layer (a jumper). The SRAM and
+# canceller inputs carry the gate area from the run-time LEF copies.
+if {[info exists global_antenna_repair] && $global_antenna_repair} {
+    repair_antennas $diode_cell -iterations 3 -ratio_margin 30
+}
 check_antennas -report_file $report_dir/route_antenna_global.rpt
 
 hold_test_pins

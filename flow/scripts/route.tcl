@@ -14,7 +14,7 @@ write_db $build_dir/route_first.odb
 # Detailed routes can break antenna rules that the global routes kept: repair and route again.
 # Each round routes the whole level again (25 minutes on the canceller), so there is one.
 if {[check_antennas]} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_antennas $diode_cell -ratio_margin 30
     detailed_route {*}$route_args
 }
 check_antennas -report_file $report_dir/route_antenna.rpt
