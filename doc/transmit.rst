@@ -411,6 +411,11 @@ Verification
 
 Verilator runs all three cases. Icarus runs impulse16 once in four-state logic, in which the unwritten SRAM words are unknown, and shows that none reaches the DAC port.
 
+UNDERFLOW_COUNT saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/transmit/tb_underflow.sv`` runs exc_frame and exc_delay alone with the FIFO empty in every frame but two (frames 2 and 5 each hold one word). It checks UNDERFLOW_COUNT at every cycle against the number of empty frames, that it first reads 65,535 after exactly 65,537 frames, that it still reads 65,535 500 frames later, that exactly the two words are taken, and that rst_smp_n asserted in frame cycle 60 of a saturated frame clears it, after which it counts again from zero. The run covers about 7.4 million clk_smp cycles in about 15 s. With ``+saturation=65534`` the testbench expects the wrong limit and fails. A copy of exc_delay without the saturation guard, and one that also counts frames that take a word, both failed it.
+
 CORDIC held active
 ~~~~~~~~~~~~~~~~~~
 
@@ -431,4 +436,4 @@ The runner then proves, with ``tests/unit/transmit/proof/run.sh``, that no outpu
 
 Together they cover the whole design. While the registers outside the CORDIC are equal in both designs, both CORDICs get the same start, phase and level, so the mutant design's CORDIC steps as the one that carrier_pair places beside the original. Its carrier then equals the original's whenever insert is high, carrier_reads shows that nothing reads it while insert is low, and the registers stay equal in the next cycle. The CORDIC reaches the other units only through exc_mod's DAC port.
 
-On a CORDIC that ends its rotation one stage early (active cleared at stage 14), carrier_pair failed. With the stand-in that masks the carrier while insert is high instead of low, carrier_reads gave no proof. Both proofs take about 10 s. The runner takes about 35 s in all and ends with ``PASS transmit unit test`` or a FAIL line.
+On a CORDIC that ends its rotation one stage early (active cleared at stage 14), carrier_pair failed. With the stand-in that masks the carrier while insert is high instead of low, carrier_reads gave no proof. Both proofs take about 10 s. The runner takes about 40 s in all (about 55 s from an empty build folder) and ends with ``PASS transmit unit test`` or a FAIL line.

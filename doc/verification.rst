@@ -205,7 +205,7 @@ Not covered
 -----------
 
 - At the top level, a correlator window at lag 2048 itself and a correlator window after rst_smp_n. Each needs another 2,300 frames or more (about 9 seconds), more than the runs together may take, so the correlator is checked here only after the lag change in the latency run. The receive unit test checks both on exc_corr (case corr_long).
-- Saturation of UNDERFLOW_COUNT at 65,535, and of SEQUENCE_ERRORS at the top level, which need 65,535 frames. The control unit test drives SEQUENCE_ERRORS to saturation on exc_stl_fifo.
+- Saturation of UNDERFLOW_COUNT at 65,535, and of SEQUENCE_ERRORS at the top level, which need 65,535 frames. The transmit unit test drives UNDERFLOW_COUNT to saturation on exc_frame and exc_delay, and the control unit test drives SEQUENCE_ERRORS to saturation on exc_stl_fifo.
 - Scan shift (scan_en at 1), which the scan shift simulation covers. test_mode is checked with scan_en at 0 in the reset_ring run only.
 
 Four-state simulation

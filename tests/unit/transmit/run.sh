@@ -58,6 +58,25 @@ else
     fail "iverilog build"
 fi
 
+# underflow count saturation, exc_frame and exc_delay alone
+underflow_sources="tests/unit/transmit/tb_underflow.sv
+    rtl/exc_frame.v rtl/exc_delay.v rtl/exc_sram_512x32.v rtl/exc_clock_gate.v rtl/exc_reset_sync.v
+    tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_fd_sc_hd__sdlclkp_1.v"
+
+if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+        --top-module tb_underflow -Mdir "$build/underflow" -o tb_underflow $underflow_sources > "$build/underflow.build.log" 2>&1; then
+    "$build/underflow/tb_underflow" > "$build/underflow.log" 2>&1
+    if grep -q "^PASS tb_underflow" "$build/underflow.log"; then
+        grep -E "^(saturation|PASS tb_underflow)" "$build/underflow.log" | sed "s|^PASS tb_underflow:|underflow:|"
+    else
+        grep -E "^(ERROR|FAIL|  )" "$build/underflow.log" | head -20
+        fail "underflow saturation, log in $build/underflow.log"
+    fi
+else
+    tail -20 "$build/underflow.build.log"
+    fail "verilator build of tb_underflow, log in $build/underflow.build.log"
+fi
+
 # the CORDIC mutant that keeps rotating after stage 15 changes no output
 "$root/tests/unit/transmit/proof/run.sh" "$build/proof" || fail "CORDIC active proof, logs in $build/proof"
 
