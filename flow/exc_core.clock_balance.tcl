@@ -1,8 +1,10 @@
 # The canceller's trunk: one buffer from the clk_smp pin, between the pin and the canceller's
 # clock pin. Branches that arrive early then get buffers at their start until they come within
 # a tolerance of the latest. The canceller counts with its own tree's latency behind its clock
-# pin, and clk_adc is matched to clk_smp at the registers that pass data between them.
-set balance_tolerance 0.08
+# pin, and clk_adc is matched to clk_smp at the registers that pass data between them. The
+# tolerance is just over half of one buffer on the canceller's trunk (0.2 ns at the slow corner):
+# with 0.08 the balance overshot and then delayed every top register by 0.38 ns.
+set balance_tolerance 0.12
 set balance_limit 40
 
 set port_box [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBBox]
@@ -226,23 +228,36 @@ for {set round 0} {$round < $balance_limit} {incr round} {
 # Each gets buffers beside its pin until it lies within half the leaf band below the registers'
 # mean. The read data, a half-cycle path, had 2.4 ns to spare.
 set top_latency [mean_latency $top_registers $smp_period]
+set sram_pins {}
 foreach pin [all_registers -clock clk_smp -clock_pins] {
-    set instance [get_cells -of_objects $pin]
-    if {![string match sky130_sram_* [get_property $instance ref_name]] || [get_property $pin lib_pin_name] ne "clk0"} {
-        continue
+    if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]
+            && [get_property $pin lib_pin_name] eq "clk0"} {
+        lappend sram_pins $pin
+        set sram_start([get_full_name $pin]) [pin_latency $pin $smp_period]
+        set sram_steps([get_full_name $pin]) 0
     }
-    set start [pin_latency $pin $smp_period]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set steps 0
-    while {$steps < $balance_limit && [pin_latency $pin $smp_period] < $top_latency - $leaf_band / 2} {
+}
+for {set pass 0} {$pass < $balance_limit} {incr pass} {
+    set early 0
+    foreach pin $sram_pins {
+        if {[pin_latency $pin $smp_period] >= $top_latency - $leaf_band / 2} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
             -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
             -buffer_name clock_balance_sram_[incr balance_count(sram)]
-        estimate_parasitics -placement
-        incr steps
+        incr sram_steps([get_full_name $pin])
+        incr early
     }
-    puts [format "SRAM %s: clock pin from %.3f to %.3f ns with %d buffers, registers %.3f ns" \
-        [get_full_name $instance] $start [pin_latency $pin $smp_period] $steps $top_latency]
+    if {!$early} {
+        break
+    }
+    estimate_parasitics -placement
+}
+foreach pin $sram_pins {
+    puts [format "SRAM clock pin %s: %.3f to %.3f ns with %d buffers, registers %.3f ns" [get_full_name $pin] \
+        $sram_start([get_full_name $pin]) [pin_latency $pin $smp_period] $sram_steps([get_full_name $pin]) $top_latency]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -56,7 +56,9 @@ foreach net [$block getNets] {
         set master [[$iterm getInst] getMaster]
         if {[$master isSequential] && [$master getType] eq "CORE" && ![string match *dlclkp* [$master getName]]} {
             lappend registers $iterm
-        } elseif {[string match *clkbuf* [$master getName]]} {
+        } elseif {[string match *clkbuf* [$master getName]]
+                && [[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
+            # a clock buffer without an output net is one of the builder's dummy loads
             incr buffers
         }
     }
