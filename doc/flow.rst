@@ -458,7 +458,7 @@ The Liberty views are written one corner a session, because with several corners
 Hand-off views
 --------------
 
-make views writes each level's hand-off views into build/views/LEVEL/ from its final files in build/, or in the folder that VIEWS_SOURCE names. Each view is redone when the content of its inputs changes, with its hash and log in build/views/state/. The top's views are timed with the canceller's hand-off Liberty view of the same corner.
+make views writes each level's hand-off views into build/views/LEVEL/ from its final files in build/, or in the folder that VIEWS_SOURCE names. Each view is redone when the content of its inputs changes, with its hash and log in build/views/state/. The top's SDC is timed with the canceller's hand-off Liberty view of the same corner, and the top's Liberty is written from a flat OpenSTA session of both levels' final netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +480,11 @@ make views writes each level's hand-off views into build/views/LEVEL/ from its f
      - the project's SDC of that mode as the timer holds it on final.odb with the corner's parasitics, grouped by interface, each budget that names a reference pin written as a plain number (the budget and that pin's clock arrival at the corner), and the port drivers left out when timing_view is set
    * - LEVEL_CORNER.lib
      - scripts/view_liberty.tcl
-     - write_timing_model on final.odb with the corner's parasitics and the functional hand-off SDC without port drivers, one corner a session, supply pins removed
+     - the canceller: write_timing_model on final.odb with the corner's parasitics and the functional hand-off SDC without port drivers, one corner a session, supply pins removed. The top: the same in OpenSTA on both final netlists, with the canceller's SPEF under u_canceller
 
 Every session of one corner (scripts/view_session.tcl) stops on a net that has loads and no parasitics or only part of them.
 
-When every view is written, make views runs the Liberty check of each level and corner and fails if any failed. scripts/liberty_check.tcl times two designs alike in OpenSTA: the hand-off netlist with its SPEF (at the top with the canceller linked as a module under its own SPEF), and a wrapper that holds only the view. Clocks are propagated from their ports without derate, uncertainty or driver, every interface port has zero delay against its clock, and outputs carry 10 fF. For every interface port and edge the check compares the setup and hold constraints of inputs and the latest and earliest clock-to-output of outputs. It fails on a difference over 10 ps, an arc that only one side has, or a file that cannot be read. make liberty-check-bad sets one setup arc of adapt in the canceller's ss view to -1 ns (tests/cases/liberty_check/edit_arc.sed) and must fail. In run liberty-check-1 the canceller's views agreed within 1 ps, and the top's failed on the scan chains through the canceller (up to 0.210 ns at ss), because write_timing_model gives every check arc one value for ideal edges at the canceller's pins.
+When every view is written, make views runs the Liberty check of each level and corner and fails if any failed. scripts/liberty_check.tcl times two designs alike in OpenSTA: the hand-off netlist with its SPEF (at the top with the canceller linked as a module under its own SPEF), and a wrapper that holds only the view. Clocks are propagated from their ports without derate, uncertainty or driver, every interface port has zero delay against its clock, and outputs carry 10 fF. For every interface port and edge the check compares the setup and hold constraints of inputs and the latest and earliest clock-to-output of outputs. It fails on a difference over 10 ps, an arc that only one side has, or a file that cannot be read. make liberty-check-bad sets one setup arc of adapt in the canceller's ss view to -1 ns (tests/cases/liberty_check/edit_arc.sed) and must fail. In run liberty-check-1 the canceller's views agreed within 1 ps, and the top's failed on the scan chains through the canceller (up to 0.210 ns at ss), because write_timing_model gives every check arc one value for ideal edges at the canceller's pins. Since the top's views come from the flat session, both levels agreed within 1 ps at every corner on the same databases (run liberty-check-3).
 
 Converter timing
 ----------------

@@ -14,6 +14,13 @@ view_environment = SOURCE=$(VIEWS_SOURCE) VIEWS=$(VIEWS_DIR)
 view_sources = $(if $(filter build,$(VIEWS_SOURCE)),build/$(1)/final.gds build/$(1)/final.odb)
 # the top is timed with the canceller's hand-off views
 block_view = $(if $(filter $(TOP),$(1)),$(VIEWS_DIR)/$(BLOCK)/$(BLOCK)_$(2).lib)
+# The top's Liberty comes from both levels' final netlists and parasitics in OpenSTA, the
+# canceller's from its own database in OpenROAD.
+liberty_sources = $(call view_sources,$(1)) $(if $(filter $(TOP),$(1)),$(call view_sources,$(BLOCK)))
+liberty_inputs = $(if $(filter $(TOP),$(1)),\
+    $(foreach level,$(1) $(BLOCK),$(VIEWS_SOURCE)/$(level)/final.v $(VIEWS_SOURCE)/$(level)/final_spef/$(2).spef),\
+    $(VIEWS_SOURCE)/$(1)/final.odb $(VIEWS_SOURCE)/$(1)/final_spef/$(2).spef)
+liberty_tool = $(if $(filter $(TOP),$(1)),sta -no_init -exit,$(OPENROAD))
 
 # one level: netlist, GDS and LEF
 define level_views
@@ -51,12 +58,11 @@ $(VIEWS_DIR)/$(1)/$(1).$(mode).$(2).sdc: $(call view_state,$(1))/sdc_$(mode)_$(2
 	    > $(call view_state,$(1))/sdc_$(mode)_$(2).log 2>&1 || { tail -20 $(call view_state,$(1))/sdc_$(mode)_$(2).log; false; }
 )
 
-$(call view_state,$(1))/lib_$(2).hash: $(call view_sources,$(1)) $(VIEWS_DIR)/$(1)/$(1).func.$(2).sdc \
-    $(call block_view,$(1),$(2)) FORCE
-	$$(call inputs_hash,scripts/view_liberty.tcl $(view_session) $(VIEWS_SOURCE)/$(1)/final.odb \
-	    $(VIEWS_SOURCE)/$(1)/final_spef/$(2).spef $(VIEWS_DIR)/$(1)/$(1).func.$(2).sdc $(call block_view,$(1),$(2)))
+$(call view_state,$(1))/lib_$(2).hash: $(call liberty_sources,$(1)) $(VIEWS_DIR)/$(1)/$(1).func.$(2).sdc FORCE
+	$$(call inputs_hash,scripts/view_liberty.tcl $(view_session) $(call liberty_inputs,$(1),$(2)) \
+	    $(VIEWS_DIR)/$(1)/$(1).func.$(2).sdc)
 $(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(call view_state,$(1))/lib_$(2).hash
-	LEVEL=$(1) CORNER=$(2) $(view_environment) $(OPENROAD) scripts/view_liberty.tcl \
+	LEVEL=$(1) CORNER=$(2) $(view_environment) $(call liberty_tool,$(1)) scripts/view_liberty.tcl \
 	    > $(call view_state,$(1))/lib_$(2).log 2>&1 || { tail -20 $(call view_state,$(1))/lib_$(2).log; false; }
 
 # the Liberty view against flat timing of the hand-off netlist and parasitics

@@ -120,3 +120,149 @@ Second run, on the final databases (liberty-check-2)
     Scan0-11   ff     setup    -0.358   -0.322   -0.038  scan_in[2] fall    FAIL
 
 The miss stays listed in signoff/pending.
+
+Third run, the top's views from a flat session (liberty-check-3)
+-----------------------------------------------------------------
+
+In runs liberty-check-1 and liberty-check-2 the top's Liberty views were written from exc_core's final database, which holds the canceller as a macro read by its own view. That view gives every check arc one value for ideal edges at the canceller's pins, and the scan inputs of chains 0 to 7 reach those pins with slow transitions, so the top's scan arcs through the canceller missed the 10 ps tolerance at every corner.
+
+scripts/view_liberty.tcl now writes exc_core's views in OpenSTA from a flat session of one corner. Both final netlists are linked, with exc_canceller's final.v as the module behind u_canceller. The top's final_spef/ of the corner is read, and the canceller's under the instance path u_canceller. The session reads the cell Liberty of that corner, the SRAM views and exc_core's functional hand-off SDC, and then runs write_timing_model. It stops on a loaded net without parasitics, as the database session does. The canceller's views, every LEF and every hand-off SDC are still written from their own databases in OpenROAD. The top's Liberty is now rebuilt when either level's final.v or SPEF of that corner changes.
+
+Inputs
+------
+
+Both runs read a copy of the previous final databases, netlists and finish-stage SPEF of both levels. The unchanged scripts reproduced the figures of liberty-check-2 on this copy to the picosecond. ``make liberty-check`` was run with VIEWS_SOURCE on the copy and VIEWS_DIR on a scratch folder, at ``-j3``, once from the unchanged scripts and once from the changed ones. Each run wrote the Liberty views, functional SDCs, netlists and SPEF of both levels and ran the six checks, in 3 min 4 s before the change and 3 min 26 s after it. Both levels' LEF views were also written by their make targets from each version.
+
+Results
+-------
+
+.. list-table:: exc_core's Liberty check, largest difference on each corner (ns), 10 ps tolerance
+   :header-rows: 1
+
+   * - Corner
+     - Scan0-11 setup and hold, before
+     - Scan0-11 max and min, before
+     - Result before
+     - Largest difference on any line, after
+     - Result after
+   * - ss
+     - 0.185 (scan_in[2] rise)
+     - 0.104 (scan_out[4] fall)
+     - FAIL, 24 of 28 lines
+     - 0.0003
+     - PASS, 28 of 28 lines
+   * - tt
+     - 0.063 (scan_in[7] fall)
+     - 0.050 (scan_out[2] fall)
+     - FAIL, 24 of 28 lines
+     - 0.0002
+     - PASS, 28 of 28 lines
+   * - ff
+     - 0.038 (scan_in[2] fall)
+     - 0.028 (scan_out[2] fall)
+     - FAIL, 24 of 28 lines
+     - 0.0002
+     - PASS, 28 of 28 lines
+
+The check prints three decimals. The four-decimal figures come from a copy of scripts/liberty_check.tcl whose only change is the number format.
+
+.. list-table:: Largest difference by interface after the change (ns)
+   :header-rows: 1
+
+   * - Interface
+     - ss
+     - tt
+     - ff
+   * - ADC
+     - 0.0000
+     - 0.0000
+     - 0.0000
+   * - DAC
+     - 0.0003
+     - 0.0002
+     - 0.0002
+   * - STL
+     - 0.0002
+     - 0.0000
+     - 0.0001
+   * - Ring
+     - 0.0003
+     - 0.0002
+     - 0.0002
+   * - Scan0-11
+     - 0.0003
+     - 0.0002
+     - 0.0001
+   * - Scan12-13
+     - 0.0002
+     - 0.0001
+     - 0.0001
+   * - Scan14
+     - 0.0001
+     - 0.0001
+     - 0.0001
+   * - Scan15
+     - 0.0001
+     - 0.0001
+     - 0.0001
+
+The scan lines at ss, before and after::
+
+    Scan0-11   ss     setup    -0.598   -0.493   -0.185  scan_in[2] rise    FAIL
+    Scan0-11   ss     hold      2.431    2.431   +0.185  scan_in[2] rise    FAIL
+    Scan0-11   ss     max       6.377    6.477   -0.104  scan_out[4] fall   FAIL
+
+    Scan0-11   ss     setup    -0.493   -0.493   +0.000  scan_in[10] rise   PASS
+    Scan0-11   ss     hold      2.431    2.431   +0.000  scan_in[8] rise    PASS
+    Scan0-11   ss     max       6.477    6.477   -0.000  scan_out[0] rise   PASS
+    liberty_check exc_core ss: PASS
+
+The canceller's views, the LEF of both levels and the functional SDCs of both levels came out byte for byte as before, and the canceller's 14 lines pass at each corner. The top's view keeps the same pins and timing arcs (280 at each corner). Apart from the scan_in and scan_out arcs of chains 0 to 7, the only value that moved by more than 1 ps is clk_smp's max_clock_tree_path.
+
+.. list-table:: clk_smp's max_clock_tree_path (rise) in exc_core's view (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Before
+     - After
+     - Latest register clock pin, flat report_clock_latency
+   * - ss
+     - 1.211
+     - 3.759
+     - 3.759 (u_canceller/u_history.entry[502]_reg/CLK)
+   * - tt
+     - 0.663
+     - 2.069
+     - 2.069 (u_canceller/u_history.entry[502]_reg/CLK)
+   * - ff
+     - 1.348
+     - 1.368
+     - 1.368 (u_canceller/u_history.entry[502]_reg/CLK)
+
+In the views from the database session this value lay below the min_clock_tree_path (1.871 ns at ss). write_timing_model took the arrival at the canceller's clock pin and left out the canceller's own tree. At ss that arrival plus the canceller's own max_clock_tree_path (2.450 ns) gives 3.661 ns. This is 0.098 ns short of the flat figure, which fits the slower clock edge at the canceller's pin. The view's cell area is 3,073,668 um2 against 3,073,687 um2 before. Both are sums of the cells' Liberty areas, taken in a different order.
+
+Failing inputs
+--------------
+
+Each of these inputs failed with exit status 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``make liberty-check-bad`` (tests/cases/liberty_check/edit_arc.sed on the canceller's ss view)
+     - Control setup FAIL on adapt rise, -0.673 ns
+   * - the top's new ss view with the rising setup arc of scan_in[2] set back to its value from the database session (-1.74406 ns)
+     - Scan0-11 setup FAIL on scan_in[2] rise, -0.185 ns
+   * - the top's Liberty session with the canceller's ss SPEF cut down to its first net
+     - stops before write_timing_model: 35129 loaded nets without parasitics, 124 partly annotated
+
+Not checked
+-----------
+
+- The GDS copy and the shift-mode SDCs were not written in these runs, since the copy has no GDS. Neither depends on the changed scripts.
+- The check compares constraint and delay arcs only. It does not compare clock tree paths, so the max_clock_tree_path figures above were compared once by hand.
+- The top's check arcs are still single values for ideal edges at exc_core's own pins, and the check times both sides with ideal transitions there. A slow driver on exc_core's pins at the next level is therefore not covered.
+- The SRAMs are timed by their typical view at every corner, so figures through them are estimates.
+- The runs read the copy and not the databases that the flow is writing now. The liberty_check row in signoff/pending can go when make views passes on the next final databases.

@@ -1,3 +1,4 @@
+set flat_view 1
 source [file join [file dirname [info script]] view_session.tcl]
 
 # Liberty of one corner, written in a session that has loaded that corner alone: with several,
@@ -13,14 +14,17 @@ read_sdc [need $out_dir/$level.func.$corner.sdc]
 set library $out_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $library
 
-# The supply pins, which write_timing_model gives as inputs, are left out, and the cell's
-# area gets the semicolon that the writer leaves off.
+# The supply pins, which write_timing_model gives as inputs from a database, are left out, and
+# the cell's area gets the semicolon that the writer leaves off. The final netlists of the flat
+# session have no supply ports.
 set stream [open $library]
 set text [read $stream]
 close $stream
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        regsub "\n    pin\\(\"[$bterm getName]\"\\) \\{.*?\n    \\}" $text "" text
+if {!$flat_session} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            regsub "\n    pin\\(\"[$bterm getName]\"\\) \\{.*?\n    \\}" $text "" text
+        }
     }
 }
 regsub -line {^(\s*area : [0-9.]+)\s*$} $text {\1;} text
