@@ -38,3 +38,7 @@ core-eco-1,exc_core,"ECO: leaf clock buffers and repairs (not taken, 58 router v
 core-eco-2,exc_core,"ECO: 18 overlapping cells legalized and their nets routed again, repairs off",,,,1.241,0.0,0.062,,,0,signoff-2.rst
 signoff-core-2,exc_core,whole sign-off (upright floorplan; verdict FAIL on four stale pending rows),27517,312706,39.0,1.192,0.0,0.060,,0,0,signoff-2.rst
 signoff-core-2b,exc_core,"sign-off of slack and routing alone, pending rows updated",,,,1.192,0.0,0.060,,,,signoff-2.rst
+canceller-route-3,exc_canceller,"global route (680 um core, 20% margins; overflow)",,304952,68,0.432,0.0,0.076,,117,,canceller-route-3.rst
+canceller-tree-a,exc_canceller,"clock tree variants (builder, sdlclkp_4 gates, gate clusters of 16; not taken)",,,,,,,,,,canceller-clock-tree.rst
+canceller-route-4,exc_canceller,"global route (705 um core)",,308058,64,-0.064,-0.121,0.091,,0,,canceller-route-3.rst
+liberty-check-3,both,"Liberty check, top views from a flat session (previous databases)",,,,,,,,,,liberty-check.rst
