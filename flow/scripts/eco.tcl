@@ -105,8 +105,8 @@ if {[dict size $touched]} {
 
     # Wires of other nets that cross a new or moved cell on li1 or met1 would short to its pins
     # and rails, and the router left such shorts in place (557 after 20 passes on the canceller,
-    # run canceller-eco-1b). Those nets are routed again as well.
-    # the cells' boxes, filed by bins of 20 um
+    # run canceller-eco-1b). Those nets are routed again as well. The cells' boxes are filed by
+    # bins of 20 um.
     set bin [ord::microns_to_dbu 20]
     set boxes {}
     dict for {name flag} $changed {
