@@ -271,7 +271,7 @@ Pins are spread in name order over their window, on met3 on upright edges and on
 Floorplan of exc_canceller
 --------------------------
 
-The canceller's core is square and sized for 57% utilization of its synthesized, scan-swapped cells, 1,456 sites by 246 rows (669.76 x 669.12 um) in a die of 680.80 x 680.00 um. Its pins face the top's logic around its south-east corner, which sits at the notch corner. The clock, reset, slot start and transmit samples are on the east edge next to that corner, and the receive samples on the south edge next to it. The cancelled output is on the south edge towards the correlator, and the register bits and scan on the north edge under the ring and test pins.
+The canceller's core is square and sized for 53% utilization of its synthesized, scan-swapped cells, in a die of 705.64 x 704.48 um. At 57% (a die of 680.80 x 680.00 um) the placer could not spread the block below a density of 0.65, and after repair and the tree one corner under the north pins held 91% cell area and overflowed the first global route (run canceller-route-3). Its pins face the top's logic around its south-east corner, which sits at the notch corner. The clock, reset, slot start and transmit samples are on the east edge next to that corner, and the receive samples on the south edge next to it. The cancelled output is on the south edge towards the correlator, and the register bits and scan on the north edge under the ring and test pins.
 
 Power grid
 ----------
@@ -378,25 +378,27 @@ The longest chain sets the load time of a pattern, 767 shifts or 38.4 us at 20 M
 Clock trees
 -----------
 
-The clock tree stage builds the trees with the tool's builder (clkbuf_4, 8 and 16, a clkbuf_16 at each root, clusters of up to 20 sinks within 60 um, no non-default rule) and legalizes them. A level's balancing script then runs. The stage reads the SDC again with clock_tree_built set, so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs slew and load, setup and hold with the settings in Repair at each stage before it legalizes again. It writes the mean latency of each clock at the level's registers at ss to build/LEVEL/clock_latency.txt, from which the top balances the canceller.
+The clock tree stage builds the trees with the tool's builder (clkbuf_4, 8 and 16, a clkbuf_16 at each root, clusters of up to 20 sinks within 60 um, no non-default rule). The builder hangs some registers on branch nets beside that branch's clock buffers, where they see the branch's long wire and slow edge (clock-pin slew of 190 ps at tt in run signoff-canceller-2). On every clock net that drives both clock buffers and registers other than clock gates, those registers are grouped, at most 20 within 60 um of the group's first register, and each group gets a clock buffer at its centre (clkleaf_N, driving clkleaf_net_N), a clkbuf_4 for up to 6 registers, a clkbuf_8 for up to 12 and a clkbuf_16 above. A clock buffer without an output net is one of the builder's dummy loads and does not make a branch. The trees are then legalized and a level's balancing script runs. The stage reads the SDC again with clock_tree_built set, so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs slew and load, setup and hold with the settings in Repair at each stage before it legalizes again. It writes the mean latency of each clock at the level's registers at ss to build/LEVEL/clock_latency.txt, from which the top balances the canceller.
 
-In the canceller, clk_smp has one tree from its pin at the block's south-east corner. Its registers' mean latency at ss was 2.43 ns with placement parasitics in runs core-cts-a to core-cts-c, and the registers lay between 2.487 and 3.102 ns on the routed and extracted database of run signoff-canceller-2.
+In the canceller, clk_smp has one tree from its pin at the block's south-east corner. Its registers' mean latency at ss was 2.43 ns with placement parasitics in runs core-cts-a to core-cts-c, and the registers lay between 2.487 and 3.102 ns on the routed and extracted database of run signoff-canceller-2. Its 68 clock gates each drive registers spread over 200 to 310 um, because the read multiplexers are sliced by bit, so every gated net keeps two levels of its own behind a gate that the builder balances against the free registers. Stronger gates, and gates clustered 16 at a time, shortened the latest path by at most 0.1 ns and were not taken (run record Canceller clock tree).
 
 At the top, clk_smp enters at the notch corner, which is the centre of the L's bounding box, so the builder's first branches from there run along each arm. flow/exc_core.clock_trunks.tcl puts a clkbuf_16 at the pin, which takes the load off the outside driver, and takes the canceller's clock pin off clk_smp before the tree is built. The builder grows trees only on that root buffer's net, on every clock gate's output and on clk_adc, clk_stl and clk_ring, which get local trees from their pins. flow/exc_core.clock_balance.tcl then does four things, each measured at ss with placement parasitics:
 
 #. The canceller gets a trunk of its own, a clkbuf_16 between the pin and its clock pin.
 #. A clock gate whose registers lag the free registers by more than 0.22 ns takes its clock from higher up the tree, from the nearest buffer within 400 um whose input arrives early enough. The builder balances a gate's clock pin against the free registers, so without this the registers behind a large gate arrive later by the gate and its own tree.
 #. Every leaf net whose registers arrive more than 0.45 ns before the latest leaf gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
-#. The canceller's trunk, or else the top's tree at its root, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.08 ns of the mean of the top's. clk_adc gets them at its root until its registers at the crossing to clk_smp are within 0.08 ns of the clk_smp registers at that crossing. Each balance stops after 40 buffers.
+#. The canceller's trunk, or else the top's tree at its root, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.12 ns of the mean of the top's. The tolerance is just over half of one buffer on the canceller's trunk, so the balance settles without a buffer at the root, which would delay every register of the top by about 0.38 ns.
+#. Each SRAM's clock pin gets clkbuf_4 buffers beside it, one a pass for every pin still early, until it lies within 0.225 ns (half the leaf band) below the mean of the top's registers. The builder ends the SRAM pins on short branches, 0.9 to 1.7 ns ahead of the registers at ss (run signoff-core-2), and they count in clk_smp's skew. The half-cycle read paths had 2.4 ns to spare.
+#. clk_adc gets clkbuf_4 buffers at its root until its registers at the crossing to clk_smp are within 0.12 ns of the clk_smp registers at that crossing. Each balance stops after 40 buffers.
 
-After routing, the ECO stage gives registers on the trees' branch nets leaf buffers of their own (see Extraction and ECO). The run record Clock tree of exc_core keeps the structures tried before this one (runs core-cts-a to core-cts-c). Insertion delay at ss has stayed above the specification's 3.5 ns, with 3.884 ns on clk_smp in run signoff-core-1. The far ends of the arms lie about 2.9 mm from the pin along the routing, which takes about 3 ns at ss before the leaf levels, and the canceller's registers sit behind its own tree.
+The run record Clock tree of exc_core keeps the structures tried before this one (runs core-cts-a to core-cts-c). Insertion delay at ss has stayed above the specification's 3.5 ns, with 3.884 ns on clk_smp in run signoff-core-1. The far ends of the arms lie about 2.9 mm from the pin along the routing, which takes about 3 ns at ss before the leaf levels, and the canceller's registers sit behind its own tree.
 
 Routing
 -------
 
-The global router takes signals on met1 to met4 and clocks on met3 and met4, and met5 carries power only. flow/scripts/global_route.tcl holds back part of each layer's tracks for pin access (met1 0.5, met2 0.35, met3 0.2, met4 0.15) and routes with up to 100 congestion iterations. It reports setup at ss on the global routes, repairs slew and load, setup and hold, legalizes, and routes every net again. An incremental re-route of the moved nets had not ended after 15 minutes on the canceller, where the full route takes about 3 (run canceller-route-1).
+The global router takes signals on met1 to met4 and clocks on met3 and met4, and met5 carries power only. flow/scripts/global_route.tcl holds back part of each layer's tracks for pin access (met1 0.5, met2 0.35, met3 0.1, met4 0.05; with 0.2 and 0.15 on met3 and met4 the top overflowed by 20 at the SRAMs' control pins, run core-route-3) and routes with up to 100 congestion iterations. It reports setup at ss on the global routes, repairs slew and load, setup and hold, legalizes, and routes every net again. An incremental re-route of the moved nets had not ended after 15 minutes on the canceller, where the full route takes about 3 (run canceller-route-1).
 
-The new routes can detour round congestion, on the canceller up to 1.5 mm on a net of 180 um (run signoff-canceller-2), and no repair has seen them yet. The stage therefore repairs slew and load once more on these final routes. Every cell placed so far is locked while the new cells are legalized, and the nets of the new and changed cells are routed again incrementally. reports/global_route_electrical.rpt lists the violations that remain. Antennas are checked on the global routes (reports/route_antenna_global.rpt) and not repaired there, because the repair's re-route in the congested maze router had not ended after 20 minutes on the canceller's 180 violating nets.
+The new routes can detour round congestion, on the canceller up to 1.5 mm on a net of 180 um (run signoff-canceller-2), and no repair has seen them yet. The stage therefore repairs slew and load once more on these final routes. Every cell placed so far is locked while the new cells are legalized, and the nets of the new and changed cells are routed again incrementally. reports/global_route_electrical.rpt lists the violations that remain. Antennas are checked on the global routes (reports/route_antenna_global.rpt). The canceller does not repair them there, because the repair's re-route in the congested maze router had not ended after 20 minutes on its 180 violating nets. The top sets global_antenna_repair and runs repair_antennas there with three iterations and a 30% ratio margin, since only this repair can lift a long run to a higher layer (a jumper). Its scan inputs and transmit samples into the canceller kept antenna misses on met2 with 22 diodes each after the detailed routes' repair alone (17 nets, run signoff-core-2).
 
 flow/scripts/route.tcl runs detailed_route on the global route's guides for at most 20 passes and saves route_first.odb. When check_antennas then finds a violation, one round of repair_antennas with sky130_fd_sc_hd__diode_2 (30% ratio margin) and a second detailed route follows. Each round routes the whole level again. The run-time copies of the SRAM LEFs and the canceller's LEF give every input an antenna gate area of 0.06 um2, which the kit's and the abstract's LEFs leave out, so that the repair sees the nets into the macros.
 
@@ -407,10 +409,9 @@ flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corn
 
 flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
 
-#. Leaf clock buffers. A register that the tree builder hung on a branch net, beside that branch's clock buffers, sees the branch's long wire and slow edge (clock-pin slew of 190 ps at tt in run signoff-canceller-2). On every clock net that drives both clock buffers and registers other than clock gates, those registers are grouped within 60 um (Manhattan distance from the group's first register), and each group gets a sky130_fd_sc_hd__clkbuf_4 at its centre (clkleaf_N, driving clkleaf_net_N).
 #. repair_design on the extracted parasitics, which show the detours that the routes took, then setup repair and hold repair.
-#. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside the new leaf buffers.
-#. Routing. Every signal and clock net of an added or resized cell loses its wires and is routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
+#. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
+#. Routing. Every signal and clock net of an added, resized or moved cell loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
 #. Antennas. When check_antennas finds a violation, one round of diode repair and detailed routing follows (reports/eco_antenna.rpt).
 
 When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log) for it. Any other error stops the stage.

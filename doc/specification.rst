@@ -231,7 +231,7 @@ Clock structure
 
 clk_smp enters on the north edge of the notch next to its corner, which is also the centre of the L's bounding box and close to the centre of the clock's sinks. A root buffer beside the pin takes the port's load off the driver outside, and the tool's tree builder grows the tree from that buffer, so that its first branches run along each arm to clustered leaf buffers. Each clock gate's output gets a tree of its own. The canceller keeps its own tree behind its clock pin, which is taken off the top's tree and driven from the pin through a trunk of its own.
 
-The tree is then balanced at ss. A clock gate whose registers arrive late takes its clock from a buffer higher up the tree, because the builder balances the gate's clock pin and not the registers behind it. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within a band below the latest leaf. The canceller's trunk, or else the top's root, gets buffers until the canceller's registers agree with the top's. clk_adc's tree is delayed at its root until it matches clk_smp at the registers that pass data between the two clocks. clk_stl and clk_ring have local trees from their pins on the west and north edges. After routing, every group of registers that the builder hung on a branch net, beside that branch's buffers, gets a leaf buffer of its own, because such registers see the branch's long wire and slow edge. The settings of each step are given in the implementation flow chapter.
+The tree is then balanced at ss. A clock gate whose registers arrive late takes its clock from a buffer higher up the tree, because the builder balances the gate's clock pin and not the registers behind it. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within a band below the latest leaf. The canceller's trunk, or else the top's root, gets buffers until the canceller's registers agree with the top's. Each SRAM's clock pin, which the builder ends on a short branch, gets buffers beside it until it lies within the band of the top's registers, since the SRAM clock pins count in clk_smp's skew. clk_adc's tree is delayed at its root until it matches clk_smp at the registers that pass data between the two clocks. clk_stl and clk_ring have local trees from their pins on the west and north edges. Right after the builder, every group of registers that it hung on a branch net, beside that branch's buffers, gets a leaf buffer of its own, because such registers see the branch's long wire and slow edge. The settings of each step are given in the implementation flow chapter.
 
 The targets are a skew of 0.6 ns in each domain and between clk_smp and clk_adc at the registers that cross between them, and insertion delays of 3.5 ns on clk_smp and 3.0 ns on the other clocks. Insertion at ss has exceeded 3.5 ns in every run so far, with 3.884 ns on clk_smp in run signoff-core-1. The far ends of the arms lie about 2.9 mm from the pin along the routing, and the canceller's own tree takes 2.4 to 3.1 ns at ss (run signoff-canceller-2), to which the top's registers are balanced. clk_adc, balanced to clk_smp, reached 3.504 ns at ss in run signoff-core-1.
 
