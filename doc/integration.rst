@@ -265,7 +265,7 @@ Hand-off views
      - an abstract with the bounding box as its size, the signal pins on met2 and met3, the supply pins on met5, the obstructions and the pins' antenna areas
      - chip floorplan and routing
    * - Liberty
-     - one timing view for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), each written in a session that loads that corner alone
+     - one timing view for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), each written in a session that loads that corner alone, from the netlists and parasitics of both levels together
      - chip timing
    * - netlist
      - the scan-inserted netlist of the level
