@@ -55,6 +55,64 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set eco_repair 0
 }
 if {![info exists eco_repair] || $eco_repair} {
+    # slow clock leaves
+    # A leaf whose registers lie far apart gives them a slow edge (160 ps at tt against 150 on
+    # nine registers of one canceller leaf, run canceller-eco-2). Such a leaf's driver gets a
+    # twin beside the far half of its registers, fed from the same net, so that no stage is added.
+    set leaf_slew_limit 0.14
+    set slow_leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property -scene tt $pin slew_max_rise]
+        if {[string is double -strict $slew] && $slew > $leaf_slew_limit} {
+            dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    set twins 0
+    foreach net_name [dict keys $slow_leaves] {
+        set net [sta::sta_to_db_net [get_nets $net_name]]
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "NULL" || ![string match *clkbuf* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+            continue
+        }
+        # the sinks split at the median of the box's longer side
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach sink $far {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set twin [odb::dbInst_create $block [$driver getMaster] clock_twin_[incr twins]]
+        $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $twin setPlacementStatus PLACED
+        set twin_net [odb::dbNet_create $block clock_twin_net_$twins]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        puts "eco: [$net getName] with [llength $sinks] sinks gets a twin driver for [llength $far]"
+    }
+    if {$twins} {
+        global_connect
+    }
+
     # Slew and load are repaired on the extracted parasitics, which show the detours that the
     # routes took, with a small margin for the new routes.
     repair_design -slew_margin 5 -cap_margin 5
