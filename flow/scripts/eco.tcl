@@ -60,11 +60,16 @@ if {![info exists eco_repair] || $eco_repair} {
     # nine registers of one canceller leaf, run canceller-eco-2). Such a leaf's driver gets a
     # twin beside the far half of its registers, fed from the same net, so that no stage is added.
     set leaf_slew_limit 0.14
+    set typical [list [sta::find_scene tt]]
     set slow_leaves {}
     foreach pin [all_registers -clock_pins] {
-        set slew [get_property -scene tt $pin slew_max_rise]
-        if {[string is double -strict $slew] && $slew > $leaf_slew_limit} {
-            dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $typical max 0 4]
+                if {[string is double -strict $slew] && $slew > $leaf_slew_limit} {
+                    dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+                }
+            }
         }
     }
     set twins 0
