@@ -73,6 +73,7 @@ if {![info exists eco_repair] || $eco_repair} {
         }
     }
     set twins 0
+    set rewired {}
     foreach net_name [dict keys $slow_leaves] {
         set net [sta::sta_to_db_net [get_nets $net_name]]
         set driver NULL
@@ -112,6 +113,7 @@ if {![info exists eco_repair] || $eco_repair} {
             $iterm disconnect
             $iterm connect $twin_net
         }
+        lappend rewired $net
         puts "eco: [$net getName] with [llength $sinks] sinks gets a twin driver for [llength $far]"
     }
     if {$twins} {
@@ -141,6 +143,12 @@ foreach inst [$block getInsts] {
                 dict set touched [$net getName] $net
             }
         }
+    }
+}
+# a leaf that lost registers to a twin keeps wires to their pins
+if {[info exists rewired]} {
+    foreach net $rewired {
+        dict set touched [$net getName] $net
     }
 }
 puts "eco: [dict size $touched] nets touched"
