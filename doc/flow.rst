@@ -409,9 +409,10 @@ flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corn
 
 flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
 
+#. Slow clock leaves. Every clock net with a register clock pin over 140 ps at tt (the specification's limit is 150 ps) gets a twin of its driver, fed from the same net and placed at the centre of the far half of its sinks, which move to the twin. No stage is added, so the registers' latency hardly moves. On the canceller one leaf of nine registers spread over about 300 um had 160 ps (run canceller-eco-2).
 #. repair_design on the extracted parasitics, which show the detours that the routes took, then setup repair and hold repair.
 #. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
-#. Routing. Every signal and clock net of an added, resized or moved cell loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
+#. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
 #. Antennas. When check_antennas finds a violation, one round of diode repair and detailed routing follows (reports/eco_antenna.rpt).
 
 When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log) for it. Any other error stops the stage.
