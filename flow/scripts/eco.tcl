@@ -308,12 +308,17 @@ if {[dict size $touched]} {
             odb::dbWire_destroy $wire
         }
     }
-    if {[check_antennas]} {
-        repair_antennas $diode_cell -ratio_margin 30
-        detailed_route {*}$route_args
-    }
-    check_antennas -report_file $report_dir/eco_antenna.rpt
 } else {
     global_route -end_incremental
 }
+
+# antennas
+# The route stage's one round left two long nets over the ratio on the canceller (7,098 against
+# 6,782 on met4, run canceller-eco-2), so up to three rounds of diodes follow here.
+set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1]
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas $diode_cell -ratio_margin 30
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/eco_antenna.rpt
 write_db $build_dir/eco.odb
