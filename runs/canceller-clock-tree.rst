@@ -48,4 +48,4 @@ None shortened the latest path by more than 0.1 ns. The builder balances the gat
 Branch registers
 ----------------
 
-The builder hangs some registers on branch nets beside the branch's clock buffers, where they see the long wire (clock-pin slew up to 190 ps at tt on 54 pins in signoff-canceller-3). The tree stage now gives each group of such registers within the cluster diameter (60 um, at most 20 registers) a clock buffer of its own, clkbuf_4, clkbuf_8 or clkbuf_16 by count. On the canceller that was 37 buffers. At the top it was 113, and with clkbuf_4 for every group the latest leaf there came to 4.73 ns at ss against 4.68 ns with buffers sized by count.
+The builder hangs some registers on branch nets beside the branch's clock buffers, where they see the long wire (clock-pin slew up to 190 ps at tt on 54 pins in signoff-canceller-3). The tree stage now gives each group of such registers within the cluster diameter (60 um, at most 20 registers) a clock buffer of its own, clkbuf_4, clkbuf_8 or clkbuf_16 by count. A trial at the top (placement of signoff-core-2) gave 113 such buffers, and its latest registers, 4.64 ns at ss, were behind them: most of those leaf nets carried the builder's dummy load, an unconnected clock buffer, which the search took for a branch. The search now ignores a clock buffer without an output net, and the trial's registers then averaged 4.14 ns against 4.33. On the canceller's build of run canceller-eco-2 the stage added 21 leaf buffers.
