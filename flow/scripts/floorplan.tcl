@@ -138,6 +138,32 @@ foreach first $macro_boxes {
     }
 }
 
+# A strip narrower than 30 um between a macro and the core's edge holds no cells. The routes to
+# the macro's corner pins need its tracks: with repair buffers and registers placed in the 20 um
+# strip beside the composite SRAMs, the top's first global route overflowed by 219 on met1 and
+# met2 there (run core-route-6).
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set edge_strip 30
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 > $core_x0 && $x0 - $core_x0 < $edge_strip} {
+        create_blockage -region [list $core_x0 $y0 $x0 $y1]
+    }
+    if {$x1 < $core_x1 && $core_x1 - $x1 < $edge_strip} {
+        create_blockage -region [list $x1 $y0 $core_x1 $y1]
+    }
+    if {$y0 > $core_y0 && $y0 - $core_y0 < $edge_strip} {
+        create_blockage -region [list $x0 $core_y0 $x1 $y0]
+    }
+    if {$y1 < $core_y1 && $core_y1 - $y1 < $edge_strip} {
+        create_blockage -region [list $x0 $y1 $x1 $core_y1]
+    }
+}
+
 # pins
 # Each group is spread in name order along its edge. Pins on upright edges are on met3 and
 # pins on level edges on met2, at the track centres, each reaching 0.8 um into the die from
