@@ -42,3 +42,8 @@ canceller-route-3,exc_canceller,"global route (680 um core, 20% margins; overflo
 canceller-tree-a,exc_canceller,"clock tree variants (builder, sdlclkp_4 gates, gate clusters of 16; not taken)",,,,,,,,,,canceller-clock-tree.rst
 canceller-route-4,exc_canceller,"global route (705 um core)",,308058,64,-0.064,-0.121,0.091,,0,,canceller-route-3.rst
 liberty-check-3,both,"Liberty check, top views from a flat session (previous databases)",,,,,,,,,,liberty-check.rst
+canceller-eco-2,exc_canceller,"detailed route and ECO (twin driver for one slow clock leaf, three antenna rounds)",36439,301553,64.3,0.865,0.0,0.074,,0,0,canceller-eco-2.rst
+signoff-canceller-4,exc_canceller,"whole sign-off (FAIL: 2 antenna nets, GDS not streamed again after the ECO)",,,,,,,,,,canceller-eco-2.rst
+signoff-canceller-5,exc_canceller,"whole sign-off (FAIL: record only, figures moved with the new core)",36439,301553,64.3,0.885,0.0,0.077,,0,0,signoff-3.rst
+signoff-canceller-6,exc_canceller,"whole sign-off with --record: SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,signoff-3.rst
+core-route-6,exc_core,"global route (overflow 219 in the strip beside the composite SRAMs)",,,,,,,,219,,core-route-6.rst
