@@ -148,20 +148,24 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set edge_strip 30
+set strips {}
 foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x0 > $core_x0 && $x0 - $core_x0 < $edge_strip} {
-        create_blockage -region [list $core_x0 $y0 $x0 $y1]
+        lappend strips [list $core_x0 $y0 $x0 $y1]
     }
     if {$x1 < $core_x1 && $core_x1 - $x1 < $edge_strip} {
-        create_blockage -region [list $x1 $y0 $core_x1 $y1]
+        lappend strips [list $x1 $y0 $core_x1 $y1]
     }
     if {$y0 > $core_y0 && $y0 - $core_y0 < $edge_strip} {
-        create_blockage -region [list $x0 $core_y0 $x1 $y0]
+        lappend strips [list $x0 $core_y0 $x1 $y0]
     }
     if {$y1 < $core_y1 && $core_y1 - $y1 < $edge_strip} {
-        create_blockage -region [list $x0 $y1 $x1 $core_y1]
+        lappend strips [list $x0 $y1 $x1 $core_y1]
     }
+}
+foreach strip $strips {
+    create_blockage -region $strip
 }
 
 # pins
@@ -231,7 +235,24 @@ foreach bterm [$block getBTerms] {
 }
 
 # taps
+# Taps in the blocked strips hold no cells to serve and fail legalization's row check there.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 5.52 -halo_width_y 5.44
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach strip $strips {
+        lassign [lmap value $strip {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+puts "taps: $removed removed from the edge strips"
 
 report_design_area
 write_db $build_dir/floorplan.odb
