@@ -15,7 +15,8 @@ MACRO = 0x303050
 
 
 def unit_of(name):
-    if "." in name:
+    # clock and repair buffers carry a unit's net name after their own prefix
+    if "." in name and name.startswith("u_"):
         return name.split(".")[0]
     return None
 
