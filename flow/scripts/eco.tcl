@@ -67,15 +67,38 @@ if {![info exists eco_repair] || $eco_repair} {
             foreach edge {rise fall} {
                 set slew [$vertex slew_scenes_string $edge $typical max 0 4]
                 if {[string is double -strict $slew] && $slew > $leaf_slew_limit} {
-                    dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+                    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+                    dict set slow_leaves [$net getName] $net
+                }
+            }
+        }
+    }
+    # Long branches of the top's tree reach 1.24 ns at ss on their far clock buffers and gates,
+    # against the transition limit of 1 ns (run core-route-7), and get a twin the same way.
+    set branch_slew_limit 0.9
+    set slow [list [sta::find_scene ss]]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set slew [$vertex slew_scenes_string $edge $slow max 0 4]
+                    if {[string is double -strict $slew] && $slew > $branch_slew_limit} {
+                        dict set slow_leaves [$net getName] $net
+                    }
                 }
             }
         }
     }
     set twins 0
     set rewired {}
-    foreach net_name [dict keys $slow_leaves] {
-        set net [sta::sta_to_db_net [get_nets $net_name]]
+    dict for {net_name net} $slow_leaves {
         set driver NULL
         set sinks {}
         foreach iterm [$net getITerms] {
