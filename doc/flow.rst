@@ -242,7 +242,7 @@ Every SRAM is upright or flipped, with port 0 facing the logic that drives it. T
      - 883.66
      - 1,368.16
 
-The macros are found by master and by a pattern on their instance name (``*ofdm0*``), not by their hierarchical path. The SRAMs keep 20 um from the core's edges. The idle port's pins, and on the corner SRAMs port 0's controls, face those edges, and with the SRAMs flush the global router found no room to reach them (overflow of 1,771, run core-route-1). Channels between macros are at least 60 um, rounded up to whole sites (60.26 um), and every channel up to 100 um wide carries a soft placement blockage. The double channels are 121.66 um between the composite SRAMs and 126.90 um under u_corr_hist2. They are wider than 100 um, so they carry no blockage and leave room for the port-0 registers of both SRAMs. The 295.78 um gap between u_delay_ofdm1 and ofdm2 is no channel. It holds the ring and test pins and their logic. The canceller sits with its south-east corner about 30 um inside the core's edges at the notch corner, which leaves room beside it for the receive front end and the DAC registers.
+The macros are found by master and by a pattern on their instance name (``*ofdm0*``), not by their hierarchical path. The SRAMs keep 20 um from the core's edges. The idle port's pins, and on the corner SRAMs port 0's controls, face those edges, and with the SRAMs flush the global router found no room to reach them (overflow of 1,771, run core-route-1). Every strip under 30 um between a macro and the core's edge carries a hard placement blockage, and the taps that fall in it are removed. With repair buffers and registers in the strip beside the composite SRAMs, the first global route overflowed by 219 on met1 and met2 there (run core-route-6), and with the blockage by none. Channels between macros are at least 60 um, rounded up to whole sites (60.26 um), and every channel up to 100 um wide carries a soft placement blockage. The double channels are 121.66 um between the composite SRAMs and 126.90 um under u_corr_hist2. They are wider than 100 um, so they carry no blockage and leave room for the port-0 registers of both SRAMs. The 295.78 um gap between u_delay_ofdm1 and ofdm2 is no channel. It holds the ring and test pins and their logic. The canceller sits with its south-east corner about 30 um inside the core's edges at the notch corner, which leaves room beside it for the receive front end and the DAC registers.
 
 .. list-table:: Pin windows
    :header-rows: 1

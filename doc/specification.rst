@@ -224,7 +224,7 @@ The area follows from the starting utilization of 46%, counted as the standard c
    * - west arm, middle
      - STL FIFO beside its pins, correlator logic
 
-Every SRAM is upright or flipped (R0, MX, MY or R180). Turned by 90 degrees, an SRAM's met4 pins lie on upright edges, where the router could not reach them cleanly (run signoff-core-1). Channels between macros are at least 60 um wide, and those up to 100 um carry soft placement blockages. SRAM read data is registered beside each macro and crosses the arms in pipeline stages whose latency the delay arithmetic absorbs.
+Every SRAM is upright or flipped (R0, MX, MY or R180). Turned by 90 degrees, an SRAM's met4 pins lie on upright edges, where the router could not reach them cleanly (run signoff-core-1). Channels between macros are at least 60 um wide, and those up to 100 um carry soft placement blockages. The 20 um strips between the SRAMs and the core's edges hold no cells, so that their tracks serve the routes to the SRAMs' corner pins. SRAM read data is registered beside each macro and crosses the arms in pipeline stages whose latency the delay arithmetic absorbs.
 
 Clock structure
 ---------------

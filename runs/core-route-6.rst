@@ -18,3 +18,9 @@ All 200 congested gcells lay at x 0 to 300 um and y 1,100 to 1,700 um, the 20 um
     _01249_  wire529/A (14, 1342)  _30364_/Y (112, 1108)
 
 Repair buffers and registers in the strip took its met1 and met2 tracks from the routes that must run along it to the corner pins. The floorplan now puts a hard placement blockage over every strip under 30 um between a macro and the core's edge, which at the top covers the west column of SRAMs, the north row and the south pair. The canceller has no macros, and its floorplan stage, run again with the change, wrote the same database.
+
+With the blockages (1,415 taps in the strips removed, since legalization's row check failed on them in the first attempt), the top's first global route had no overflow (run core-route-7)::
+
+    met1            520839         77977           14.97%             0 /  0 /  0
+    met2            591159         80512           13.62%             0 /  0 /  0
+    Total          2145139        224931           10.49%             0 /  0 /  0
