@@ -1,7 +1,7 @@
 Third whole sign-off of both levels
 ===================================
 
-Both levels were built again with the committed flow, the canceller from its netlist (runs/canceller-route-3.rst, runs/canceller-eco-2.rst) and the top from its netlist against the canceller's final views. Nothing was held: every stage ran with the scripts of the commit that the run names, and the canceller's floorplan stage, run again after the floorplan script gained the edge-strip blockages (which need a macro), wrote the same database, so its later stages stood.
+Both levels were built again with the committed flow, the canceller from its netlist (runs/canceller-route-3.rst, runs/canceller-eco-2.rst) and the top from its netlist against the canceller's final views. Nothing was held: every stage ran with the scripts of the commit that the run names. Two scripts changed for the top after the canceller had passed those stages, and both changes act only where the canceller has nothing to act on: the floorplan's edge-strip blockages need a macro, and the ECO's twin drivers for clock branches over 0.9 ns at ss found none on the canceller. Its floorplan stage and its ECO stage were each run again with the changed script, the ECO at the same thread count in a scratch folder, and each wrote a database identical byte for byte to the one the canceller was signed off on, so its later stages stood.
 
 The canceller
 -------------
