@@ -266,3 +266,9 @@ Not checked
 - The top's check arcs are still single values for ideal edges at exc_core's own pins, and the check times both sides with ideal transitions there. A slow driver on exc_core's pins at the next level is therefore not covered.
 - The SRAMs are timed by their typical view at every corner, so figures through them are estimates.
 - The runs read the copy and not the databases that the flow is writing now. The liberty_check row in signoff/pending can go when make views passes on the next final databases.
+
+Fourth run, on the databases of this build (liberty-check-4)
+------------------------------------------------------------
+
+``make views`` wrote both levels' views from the final databases of signoff-canceller-6 and signoff-core-3 and ran the six checks. Every line passed at every corner: 14 lines of the canceller and 28 of the top, each within 0.0005 ns (the check prints three decimals, and every difference printed as 0.000). The liberty_check row left signoff/pending with this run.
+

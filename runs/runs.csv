@@ -47,3 +47,5 @@ signoff-canceller-4,exc_canceller,"whole sign-off (FAIL: 2 antenna nets, GDS not
 signoff-canceller-5,exc_canceller,"whole sign-off (FAIL: record only, figures moved with the new core)",36439,301553,64.3,0.885,0.0,0.077,,0,0,signoff-3.rst
 signoff-canceller-6,exc_canceller,"whole sign-off with --record: SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,signoff-3.rst
 core-route-6,exc_core,"global route (overflow 219 in the strip beside the composite SRAMs)",,,,,,,,219,,core-route-6.rst
+core-route-7,exc_core,"global route with the edge-strip blockages",,3331456,39,0.130,0.0,0.082,,0,,core-route-6.rst
+liberty-check-4,both,"Liberty check on this build's databases: every line within 0.0005 ns",,,,,,,,,,liberty-check.rst
