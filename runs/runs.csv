@@ -49,3 +49,4 @@ signoff-canceller-6,exc_canceller,"whole sign-off with --record: SIGNOFF PASS",3
 core-route-6,exc_core,"global route (overflow 219 in the strip beside the composite SRAMs)",,,,,,,,219,,core-route-6.rst
 core-route-7,exc_core,"global route with the edge-strip blockages",,3331456,39,0.130,0.0,0.082,,0,,core-route-6.rst
 liberty-check-4,both,"Liberty check on this build's databases: every line within 0.0005 ns",,,,,,,,,,liberty-check.rst
+signoff-core-3,exc_core,"whole sign-off with --record against signoff-canceller-6 (FAIL: hold at tt/ff on 3 endpoints, one cell's tap; transition open)",28780,316235,39.4,1.245,0.0,-0.094,,0,0,signoff-3.rst
