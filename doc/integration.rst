@@ -81,7 +81,7 @@ Clocks
 
 clk_adc rises with every second rising edge of clk_smp, and every path between the two is timed single-cycle against that phase at the block's pins. The chip must deliver both clocks to the block's pins with the edge alignment that the synthesizer gives them. The converters take their clocks straight from the synthesizer, and the ADC and DAC budgets are counted from clk_adc and clk_smp at the block's pins. Any difference in arrival between a converter's clock pin and the block's clock pin therefore comes off those budgets, so the chip must route each clock to the converter and to the block with matched delay. clk_stl and clk_ring are asynchronous to clk_smp and to each other, and their budgets are counted from their own trees inside the block, which the Liberty views include.
 
-Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-2 and signoff-canceller-3, in ns):
+Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-3 and signoff-canceller-6, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +91,27 @@ Insertion delay from each clock pin to the registers, as routed (scripts/clock_r
      - tt
      - ff
    * - clk_smp, registers of both levels
-     - 3.603 to 4.375
-     - 2.033 to 2.399
-     - 1.348 to 1.570
+     - 3.023 to 4.030
+     - 1.679 to 2.219
+     - 1.097 to 1.455
    * - clk_smp, SRAM clock pins
-     - 2.475 to 3.256
-     - 1.388 to 1.856
-     - 0.907 to 1.210
+     - 2.763 to 3.579
+     - 1.544 to 1.987
+     - 1.002 to 1.299
    * - clk_adc
-     - 3.514 to 3.987
-     - 1.926 to 2.166
-     - 1.284 to 1.438
+     - 3.518 to 3.758
+     - 1.930 to 2.046
+     - 1.286 to 1.353
    * - clk_stl
-     - 2.087 to 2.282
-     - 1.168 to 1.269
-     - 0.791 to 0.848
+     - 2.065 to 2.282
+     - 1.154 to 1.265
+     - 0.780 to 0.843
    * - clk_ring
-     - 1.991 to 2.270
-     - 1.088 to 1.226
-     - 0.716 to 0.799
+     - 2.119 to 2.317
+     - 1.163 to 1.258
+     - 0.764 to 0.819
 
-At ss the clk_smp and clk_adc figures exceed the specification's limits of 3.5 ns and 3.0 ns, which is an open item of the block.
+At ss the clk_smp and clk_adc figures exceed the specification's limits of 3.5 ns and 3.0 ns, and clk_smp's spread exceeds its skew limit of 0.6 ns, which are open items of the block.
 
 Port budgets
 ------------
@@ -238,7 +238,7 @@ The block has one supply pair, vccd1 and vssd1, and its supply pins are its met5
 
 The specification's static IR-drop limit of 3% per rail is shared as 2% inside exc_core and 1% inside exc_canceller, because the drops of the two levels add. Both levels' drops are counted from their own supply pins, with each SRAM taken at 3 mW, so the drop of the chip's network up to the block's met5 pins is the chip's to budget.
 
-In signoff-core-2 and signoff-canceller-3 the static drop was 0.029% inside exc_core and 0.015% inside exc_canceller (0.043% together), and the core drew 92.1 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.3 mW; the SRAMs enter at their typical-only views, so these figures are estimates.
+In signoff-core-3 and signoff-canceller-6 the static drop was 0.031% inside exc_core and 0.015% inside exc_canceller (0.046% together), and the core drew 91.1 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.9 mW in its own run; the SRAMs enter at their typical-only views, so these figures are estimates.
 
 Converter timing views
 ----------------------
@@ -278,3 +278,14 @@ Hand-off views
      - chip timing in each mode
 
 Timing inside the block rests on the SRAMs' typical-only views, which the constraints derate by 10% either way at every corner, so figures on the paths into and out of the SRAMs are estimates. No port path passes through an SRAM.
+
+Open items
+----------
+
+The block is not signed off. exc_canceller passed its whole sign-off run (signoff-canceller-6). exc_core's whole run signoff-core-3 left these items, each listed with its cause in signoff/pending and runs/signoff-3.rst:
+
+- Hold misses of 57 ps at tt and 94 ps at ff on three endpoints inside the correlator, in both modes, which flat timing shows as well.
+- One cell without a tap on its well in the west strip below u_delay_fm0.
+- Transition over 1 ns at ss on 47 pins of three nets that carry late antenna diodes (worst 1.426 ns).
+- Insertion delay at ss above 3.5 ns on clk_smp and 3.0 ns on clk_adc, and clk_smp skew above 0.6 ns (table above).
+- About 53,900 synthesized cells in both levels against the specification's estimate of about 38,000.
