@@ -199,3 +199,13 @@ Run on the final top of signoff-core-2
      - 0.490 / 0.499
      - 5.346 / 5.346
      - 1.064 / 1.064
+
+Third run, on this build's top (converter-timing-3)
+---------------------------------------------------
+
+``make converter-timing`` on the final netlist and SPEF of signoff-core-3 passed at every corner, the largest difference 11 ps (ADC hold at ss, 0.211 ns by the SDC's budget against 0.201 ns with the ADC view)::
+
+    ss     adc   hold       0.211     0.201      -0.011  adc_data[5]   agree
+    ss     dac   setup      1.546     1.546      +0.000  dac_i[15]     agree
+    converter_timing: PASS
+
