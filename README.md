@@ -2,7 +2,7 @@
 
 Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM-plus-HD booster exciter in sky130 (sky130_fd_sc_hd and the kit's OpenRAM SRAM macros), clocked at 83.349 MHz. It takes the studio stream from the STL receiver, delays the FM composite and OFDM samples by amounts that firmware sets (up to 2.75 ms, six SRAMs), modulates them to complex baseband for the DAC with a CORDIC and a 2x halfband interpolator, cancels the transmitter's coupling into the receive ADC with a complex LMS canceller of 32 taps (the hardened partition `exc_canceller`), and correlates the cancelled signal against its cyclic prefix with a history in three more SRAMs. It has four clocks (clk_smp, clk_adc, clk_stl, clk_ring), func and shift modes, and an L-shaped outline around the converter pair.
 
-The design is not signed off. The canceller signs off: `signoff run` whole on signoff/exc_canceller.toml ended in SIGNOFF PASS in both modes at the slow, typical and fast corners (run signoff-canceller-6). The top's whole run against it, signoff-core-3, passed 27 checks and failed on hold at tt and ff on three endpoints, on the tap of one cell and on transition at ss on three nets (runs/signoff-3.rst). Both levels were built from their netlists by the flow of commit 04c37a3, with nothing held, as runs/signoff-3.rst explains. Every check that did not pass is in `signoff/pending` with its figure and cause, and runs/ records the runs. The RTL is frozen (runs/rtl-freeze.rst); one simulation-only change to two canceller assertions since then has its own record there.
+The design is not signed off. The canceller signs off: `signoff run` whole on signoff/exc_canceller.toml ended in SIGNOFF PASS in both modes at the slow, typical and fast corners (run signoff-canceller-6). The top's whole run against it, signoff-core-3, passed 27 checks, failed on hold at tt and ff on three endpoints and on the tap of one cell, and stays open on transition at ss on three nets (runs/signoff-3.rst). Both levels were built from their netlists by the flow of commit 04c37a3, with nothing held, as runs/signoff-3.rst explains. Every check that did not pass is in `signoff/pending` with its figure and cause, and runs/ records the runs. The RTL is frozen (runs/rtl-freeze.rst); one simulation-only change to two canceller assertions since then has its own record there.
 
 ![exc_core routed on the L outline: nine SRAMs upright or flipped (dark), exc_canceller at the elbow beside the notch corner, registers coloured by unit](runs/exc_core-final.png)
 
