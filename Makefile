@@ -53,6 +53,7 @@ build/%/place.hash: build/%/scan.odb FORCE
 
 build/%/cts.hash: build/%/place.odb FORCE
 	$(call inputs_hash,flow/scripts/cts.tcl $(session) flow/$*.tcl $(wildcard flow/$*.clock_*.tcl) \
+	    $(if $(wildcard flow/$*.clock_*.tcl),flow/scripts/clock_twin.tcl) \
 	    constraints/$*.func.sdc $< $(call block_views,$*) $(if $(filter $(TOP),$*),build/$(BLOCK)/clock_latency.txt))
 
 build/%/global_route.hash: build/%/cts.odb FORCE
@@ -66,11 +67,21 @@ build/%/extract.hash: build/%/route.odb FORCE
 
 ECO_REPAIR ?= 1
 export ECO_REPAIR
+eco_scripts := flow/scripts/eco.tcl flow/scripts/clock_twin.tcl
 build/%/eco.hash: build/%/route.odb build/%/spef.done FORCE
-	$(call inputs_hash,flow/scripts/eco.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< \
+	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
 	    build/$*/spef/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
 
-build/%/finish.hash: build/%/eco.odb FORCE
+# The ECO runs a second time on the extraction of its own result, so that its late changes
+# (twin clock drivers, antenna diodes and the routes they need) are repaired on their parasitics.
+build/%/extract_eco.hash: build/%/eco.odb FORCE
+	$(call inputs_hash,flow/scripts/extract.tcl $(session) flow/$*.tcl $<)
+
+build/%/eco2.hash: build/%/eco.odb build/%/spef_eco.done FORCE
+	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
+	    build/$*/spef_eco/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
+
+build/%/finish.hash: build/%/eco2.odb FORCE
 	$(call inputs_hash,flow/scripts/finish.tcl $(session) flow/$*.tcl $<)
 
 build/%/gds.hash: build/%/final.odb FORCE
@@ -105,6 +116,15 @@ build/%/spef.done: build/%/extract.hash
 	LEVEL=$* THREADS=$(THREADS_$*) $(OPENROAD) flow/scripts/extract.tcl > build/$*/extract.log 2>&1 \
 	    || { tail -20 build/$*/extract.log; false; }
 	touch $@
+
+build/%/spef_eco.done: build/%/extract_eco.hash
+	LEVEL=$* THREADS=$(THREADS_$*) EXTRACT_SOURCE=eco $(OPENROAD) flow/scripts/extract.tcl > build/$*/extract_eco.log 2>&1 \
+	    || { tail -20 build/$*/extract_eco.log; false; }
+	touch $@
+
+build/%/eco2.odb: build/%/eco2.hash
+	LEVEL=$* THREADS=$(THREADS_$*) ECO_PASS=2 $(OPENROAD) flow/scripts/eco.tcl > build/$*/eco2.log 2>&1 \
+	    || { tail -20 build/$*/eco2.log; false; }
 
 # the final database, DEF and netlist, then the GDS streamed from the DEF
 build/%/final.odb: build/%/finish.hash
@@ -141,9 +161,9 @@ build/$(BLOCK)/$(BLOCK)_ss.lib build/$(BLOCK)/$(BLOCK)_tt.lib build/$(BLOCK)/$(B
 build/$(TOP)/floorplan.hash: build/$(BLOCK)/abstract_lef.done
 
 .PRECIOUS: build/%/synth.hash build/%/floorplan.hash build/%/pdn.hash build/%/global_place.hash build/%/scan.hash \
-    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash build/%/antenna_lef.hash \
+    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash build/%/extract_eco.hash build/%/eco2.hash build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash build/%/antenna_lef.hash \
     build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb build/%/place.odb \
-    build/%/cts.odb build/%/global_route.odb build/%/route.odb build/%/spef.done build/%/eco.odb build/%/final.odb build/%/final.gds build/%/abstract.done build/%/abstract_lef.done
+    build/%/cts.odb build/%/global_route.odb build/%/route.odb build/%/spef.done build/%/eco.odb build/%/spef_eco.done build/%/eco2.odb build/%/final.odb build/%/final.gds build/%/abstract.done build/%/abstract_lef.done
 
 .PHONY: synth-canceller floorplan-canceller pdn-canceller global-place-canceller scan-canceller place-canceller \
     cts-canceller route-canceller final-canceller abstract-canceller

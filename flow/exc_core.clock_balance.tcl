@@ -22,6 +22,48 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# long branches
+# The builder's level-one branch along the west arm reached 1.16 ns at ss on its far clock
+# buffers with placement estimates and 1.24 ns after global route, against the transition limit
+# of 1 ns. A twin driver added later in the ECO took load off it after the balance, and the
+# registers behind it then arrived 1 ns early (run signoff-core-3). Such a branch now gets its
+# twin here, with room below the limit for the detours of routing, and the balance follows.
+source flow/scripts/clock_twin.tcl
+set branch_slew_limit 0.8
+set slow [list [sta::find_scene ss]]
+set branch_twins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $slow max 0 4]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+        }
+    }
+    if {$worst > $branch_slew_limit} {
+        puts [format "clock branch %s: %.3f ns at ss" [$net getName] $worst]
+        set name clock_branch_twin_[expr {$branch_twins + 1}]
+        if {[clock_twin $net $name ${name}_net]} {
+            incr branch_twins
+        }
+    }
+}
+if {$branch_twins} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 set stream [open $block_dir/clock_latency.txt]
 set canceller_latency [dict get [read $stream] ss clk_smp]
 close $stream

@@ -1,5 +1,22 @@
 source flow/scripts/setup.tcl
-read_db $build_dir/route.odb
+source flow/scripts/clock_twin.tcl
+
+# The first pass works on the routed database, the second on the first pass's result.
+set eco_pass 1
+if {[info exists ::env(ECO_PASS)]} {
+    set eco_pass $::env(ECO_PASS)
+}
+if {$eco_pass == 1} {
+    set eco_name eco
+    set twin_prefix clock_twin
+    read_db $build_dir/route.odb
+    set spef_dir $build_dir/spef
+} else {
+    set eco_name eco$eco_pass
+    set twin_prefix clock_twin$eco_pass
+    read_db $build_dir/eco.odb
+    set spef_dir $build_dir/spef_eco
+}
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -13,7 +30,7 @@ set block [ord::get_db_block]
 
 # parasitics of the detailed routes from the extraction stage
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/spef/$corner.spef
+    read_spef -corner $corner $spef_dir/$corner.spef
 }
 foreach corner $corners {
     set scene [sta::find_scene $corner]
@@ -73,8 +90,9 @@ if {![info exists eco_repair] || $eco_repair} {
             }
         }
     }
-    # Long branches of the top's tree reach 1.24 ns at ss on their far clock buffers and gates,
-    # against the transition limit of 1 ns (run core-route-7), and get a twin the same way.
+    # A clock branch over 0.9 ns at ss on its far buffers and gates gets a twin the same way.
+    # The tree stage splits such branches before it balances the tree; this is the fallback
+    # for routes that came out longer.
     set branch_slew_limit 0.9
     set slow [list [sta::find_scene ss]]
     foreach net [$block getNets] {
@@ -99,46 +117,14 @@ if {![info exists eco_repair] || $eco_repair} {
     set twins 0
     set rewired {}
     dict for {net_name net} $slow_leaves {
-        set driver NULL
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                lassign [$iterm getAvgXY] found x y
-                lappend sinks [list $iterm $x $y]
-            }
+        if {[clock_twin $net ${twin_prefix}_[expr {$twins + 1}] ${twin_prefix}_net_[expr {$twins + 1}]]} {
+            incr twins
+            lappend rewired $net
         }
-        if {$driver eq "NULL" || ![string match *clkbuf* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
-            continue
-        }
-        # the sinks split at the median of the box's longer side
-        set xs [lmap sink $sinks {lindex $sink 1}]
-        set ys [lmap sink $sinks {lindex $sink 2}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set sinks [lsort -integer -index $axis $sinks]
-        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-        set sum_x 0
-        set sum_y 0
-        foreach sink $far {
-            set sum_x [expr {$sum_x + [lindex $sink 1]}]
-            set sum_y [expr {$sum_y + [lindex $sink 2]}]
-        }
-        set twin [odb::dbInst_create $block [$driver getMaster] clock_twin_[incr twins]]
-        $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $twin setPlacementStatus PLACED
-        set twin_net [odb::dbNet_create $block clock_twin_net_$twins]
-        $twin_net setSigType CLOCK
-        [$twin findITerm A] connect [[$driver findITerm A] getNet]
-        [$twin findITerm X] connect $twin_net
-        foreach sink $far {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $twin_net
-        }
-        lappend rewired $net
-        puts "eco: [$net getName] with [llength $sinks] sinks gets a twin driver for [llength $far]"
     }
+    # The repairs below see a twin's nets without extracted wires. The second pass repairs them
+    # on the extraction of this pass's result (run signoff-core-3 missed hold by 0.094 ns at ff
+    # behind a twin that the repairs had not timed).
     if {$twins} {
         global_connect
     }
@@ -294,10 +280,10 @@ if {[dict size $touched]} {
     global_route -end_incremental
     # The router can stop on a pin without an access point on a net next to the changes
     # (DRT-1231). That net loses its wires too, and the routing starts again.
-    set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1]
+    set route_args [list -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter 20 -verbose 1]
     # The router names a broken net on standard output, outside the logger, so the stage's own
     # log is read for it as well.
-    set log_file $build_dir/eco.log
+    set log_file $build_dir/$eco_name.log
     for {set attempt 1} {1} {incr attempt} {
         set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
         utl::teeStringBegin
@@ -337,11 +323,13 @@ if {[dict size $touched]} {
 
 # antennas
 # The route stage's one round left two long nets over the ratio on the canceller (7,098 against
-# 6,782 on met4, run canceller-eco-2), so up to three rounds of diodes follow here.
-set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1]
+# 6,782 on met4, run canceller-eco-2), so up to three rounds of diodes follow here. Their diodes
+# and new routes add load after the slew repair (three nets over 1 ns at ss in signoff-core-3),
+# which the second pass repairs.
+set route_args [list -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter 20 -verbose 1]
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas $diode_cell -ratio_margin 30
     detailed_route {*}$route_args
 }
-check_antennas -report_file $report_dir/eco_antenna.rpt
-write_db $build_dir/eco.odb
+check_antennas -report_file $report_dir/${eco_name}_antenna.rpt
+write_db $build_dir/$eco_name.odb

@@ -254,5 +254,70 @@ foreach inst [$block getInsts] {
 }
 puts "taps: $removed removed from the edge strips"
 
+# taps along both wells
+# A row shares its n-well with one neighbour and its p-well with the other. Beside a blocked
+# strip the neighbour can have lost its taps, and a short free row may have none of its own
+# (wire3992 beside u_delay_fm0 had no tap on its p-well, run signoff-core-3). Every free row
+# gets its own taps wherever neither it nor a neighbour has one within reach.
+set tap_reach [ord::microns_to_dbu 14.5]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [$tap_master getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+        set box [$inst getBBox]
+        dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tap_status [$inst getPlacementStatus]
+    }
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free 1
+    foreach strip $strips {
+        lassign [lmap value $strip {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            set free 0
+        }
+    }
+    if {!$free} {
+        continue
+    }
+    set y [$box yMin]
+    set site_width [[$row getSite] getWidth]
+    foreach neighbour [list [expr {$y - $row_height}] [expr {$y + $row_height}]] {
+        set centres {}
+        foreach row_y [list $y $neighbour] {
+            if {[dict exists $taps $row_y]} {
+                lappend centres {*}[dict get $taps $row_y]
+            }
+        }
+        set gaps {}
+        set point [$box xMin]
+        foreach centre [lsort -integer $centres] {
+            if {$centre - $tap_reach > $point && $point < [$box xMax]} {
+                lappend gaps $point [expr {min($centre - $tap_reach, [$box xMax])}]
+            }
+            set point [expr {max($point, $centre + $tap_reach)}]
+        }
+        if {$point < [$box xMax]} {
+            lappend gaps $point [$box xMax]
+        }
+        foreach {gap_start gap_end} $gaps {
+            for {set centre $gap_start} {$centre < $gap_end} {incr centre [expr {2 * $tap_reach}]} {
+                set x [expr {[$box xMin] + ($centre - $tap_width / 2 - [$box xMin]) / $site_width * $site_width}]
+                set x [expr {min(max($x, [$box xMin]), [$box xMax] - $tap_width)}]
+                set tap [odb::dbInst_create $block $tap_master tap_well_[incr added]]
+                $tap setOrient [$row getOrient]
+                $tap setLocation $x $y
+                $tap setPlacementStatus $tap_status
+                dict lappend taps $y [expr {$x + $tap_width / 2}]
+            }
+        }
+    }
+}
+puts "taps: $added added on wells without one in reach"
+
 report_design_area
 write_db $build_dir/floorplan.odb
