@@ -54,9 +54,17 @@ Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, o
      - flow/scripts/eco.tcl
      - route.odb, spef/, the functional SDC
      - eco.odb, reports/eco_drc.rpt, eco_antenna.rpt
+   * - extraction of the ECO
+     - flow/scripts/extract.tcl (EXTRACT_SOURCE=eco)
+     - eco.odb
+     - spef_eco/ss.spef, tt.spef and ff.spef
+   * - second ECO pass
+     - flow/scripts/eco.tcl (ECO_PASS=2)
+     - eco.odb, spef_eco/, the functional SDC
+     - eco2.odb, reports/eco2_drc.rpt, eco2_antenna.rpt
    * - finish
      - flow/scripts/finish.tcl
-     - eco.odb
+     - eco2.odb
      - final.odb, final.def, final.v, final_spef/ss.spef, tt.spef and ff.spef
    * - GDS
      - flow/scripts/gds.py (KLayout)
@@ -242,7 +250,7 @@ Every SRAM is upright or flipped, with port 0 facing the logic that drives it. T
      - 883.66
      - 1,368.16
 
-The macros are found by master and by a pattern on their instance name (``*ofdm0*``), not by their hierarchical path. The SRAMs keep 20 um from the core's edges. The idle port's pins, and on the corner SRAMs port 0's controls, face those edges, and with the SRAMs flush the global router found no room to reach them (overflow of 1,771, run core-route-1). Every strip under 30 um between a macro and the core's edge carries a hard placement blockage, and the taps that fall in it are removed. With repair buffers and registers in the strip beside the composite SRAMs, the first global route overflowed by 219 on met1 and met2 there (run core-route-6), and with the blockage by none. Channels between macros are at least 60 um, rounded up to whole sites (60.26 um), and every channel up to 100 um wide carries a soft placement blockage. The double channels are 121.66 um between the composite SRAMs and 126.90 um under u_corr_hist2. They are wider than 100 um, so they carry no blockage and leave room for the port-0 registers of both SRAMs. The 295.78 um gap between u_delay_ofdm1 and ofdm2 is no channel. It holds the ring and test pins and their logic. The canceller sits with its south-east corner about 30 um inside the core's edges at the notch corner, which leaves room beside it for the receive front end and the DAC registers.
+The macros are found by master and by a pattern on their instance name (``*ofdm0*``), not by their hierarchical path. The SRAMs keep 20 um from the core's edges. The idle port's pins, and on the corner SRAMs port 0's controls, face those edges, and with the SRAMs flush the global router found no room to reach them (overflow of 1,771, run core-route-1). Every strip under 30 um between a macro and the core's edge carries a hard placement blockage, and the taps that fall in it are removed. A row shares its n-well with one neighbour and its p-well with the other, so a free row beside a strip can lose the taps of its neighbour, and the short rows there may have none of their own. The floorplan therefore adds a tap to every free row wherever neither the row nor the neighbour on either side has one within 14.5 um, against the 15 um that the kit allows. Five such taps are added at the top and none in the canceller. Without them one cell beside u_delay_fm0 had no tap on its p-well (run signoff-core-3). With repair buffers and registers in the strip beside the composite SRAMs, the first global route overflowed by 219 on met1 and met2 there (run core-route-6), and with the blockage by none. Channels between macros are at least 60 um, rounded up to whole sites (60.26 um), and every channel up to 100 um wide carries a soft placement blockage. The double channels are 121.66 um between the composite SRAMs and 126.90 um under u_corr_hist2. They are wider than 100 um, so they carry no blockage and leave room for the port-0 registers of both SRAMs. The 295.78 um gap between u_delay_ofdm1 and ofdm2 is no channel. It holds the ring and test pins and their logic. The canceller sits with its south-east corner about 30 um inside the core's edges at the notch corner, which leaves room beside it for the receive front end and the DAC registers.
 
 .. list-table:: Pin windows
    :header-rows: 1
@@ -382,9 +390,10 @@ The clock tree stage builds the trees with the tool's builder (clkbuf_4, 8 and 1
 
 In the canceller, clk_smp has one tree from its pin at the block's south-east corner. Its registers' mean latency at ss was 2.43 ns with placement parasitics in runs core-cts-a to core-cts-c, and the registers lay between 2.487 and 3.102 ns on the routed and extracted database of run signoff-canceller-2. Its 68 clock gates each drive registers spread over 200 to 310 um, because the read multiplexers are sliced by bit, so every gated net keeps two levels of its own behind a gate that the builder balances against the free registers. Stronger gates, and gates clustered 16 at a time, shortened the latest path by at most 0.1 ns and were not taken (run record Canceller clock tree).
 
-At the top, clk_smp enters at the notch corner, which is the centre of the L's bounding box, so the builder's first branches from there run along each arm. flow/exc_core.clock_trunks.tcl puts a clkbuf_16 at the pin, which takes the load off the outside driver, and takes the canceller's clock pin off clk_smp before the tree is built. The builder grows trees only on that root buffer's net, on every clock gate's output and on clk_adc, clk_stl and clk_ring, which get local trees from their pins. flow/exc_core.clock_balance.tcl then does four things, each measured at ss with placement parasitics:
+At the top, clk_smp enters at the notch corner, which is the centre of the L's bounding box, so the builder's first branches from there run along each arm. flow/exc_core.clock_trunks.tcl puts a clkbuf_16 at the pin, which takes the load off the outside driver, and takes the canceller's clock pin off clk_smp before the tree is built. The builder grows trees only on that root buffer's net, on every clock gate's output and on clk_adc, clk_stl and clk_ring, which get local trees from their pins. flow/exc_core.clock_balance.tcl then does the following, each measured at ss with placement parasitics:
 
 #. The canceller gets a trunk of its own, a clkbuf_16 between the pin and its clock pin.
+#. A clock net whose input pins see more than 0.8 ns at ss gets a twin of its driver for the far half of its sinks (flow/scripts/clock_twin.tcl, the same split as in the ECO). The builder's level-one branch along the west arm, clknet_1_0_0_clock_root_net, reached 1.04 to 1.16 ns there and 1.24 ns after global route, against the 1 ns transition limit. Its twin was added in the ECO before, after the balance, and the registers behind it then arrived up to 1 ns early (run signoff-core-3). The 0.2 ns below the limit is room for the routes' detours.
 #. A clock gate whose registers lag the free registers by more than 0.22 ns takes its clock from higher up the tree, from the nearest buffer within 400 um whose input arrives early enough. The builder balances a gate's clock pin against the free registers, so without this the registers behind a large gate arrive later by the gate and its own tree.
 #. Every leaf net whose registers arrive more than 0.45 ns before the latest leaf gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
 #. The canceller's trunk, or else the top's tree at its root, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.12 ns of the mean of the top's. The tolerance is just over half of one buffer on the canceller's trunk, so the balance settles without a buffer at the root, which would delay every register of the top by about 0.38 ns.
@@ -405,7 +414,7 @@ flow/scripts/route.tcl runs detailed_route on the global route's guides for at m
 Extraction and ECO
 ------------------
 
-flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corner's OpenRCX rules (max for ss, nom for tt, min for ff) into build/LEVEL/spef/, and writes no database. extract_parasitics drops the router's patches from the database in memory, and an ECO database written after it carried 883 met3 minimum-area markers (run signoff-canceller-1).
+flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corner's OpenRCX rules (max for ss, nom for tt, min for ff) into build/LEVEL/spef/, and writes no database. With EXTRACT_SOURCE=eco it extracts the first ECO pass's database into build/LEVEL/spef_eco/ for the second. extract_parasitics drops the router's patches from the database in memory, and an ECO database written after it carried 883 met3 minimum-area markers (run signoff-canceller-1).
 
 flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
 
@@ -413,11 +422,13 @@ flow/scripts/eco.tcl reads the routed database with those parasitics and reports
 #. repair_design on the extracted parasitics, which show the detours that the routes took, then setup repair and hold repair.
 #. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
 #. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
-#. Antennas. When check_antennas finds a violation, one round of diode repair and detailed routing follows (reports/eco_antenna.rpt).
+#. Antennas. While check_antennas finds a violation, up to three rounds of diode repair and detailed routing follow (reports/eco_antenna.rpt).
 
-When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log) for it. Any other error stops the stage.
+The ECO then runs a second time (ECO_PASS=2) on the extraction of its own result and writes eco2.odb, which the finish stage reads. The first pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. The second pass repairs these on their parasitics. Its own antenna rounds, if any, add load that no later repair sees, and sign-off judges it.
 
-A level can turn the changes off with eco_repair set to 0 in its settings, and ECO_REPAIR=0 on the make command line does the same for one build. The stage then reports the extracted timing and writes the routed database unchanged. Neither level sets eco_repair.
+When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log or eco2.log) for it. Any other error stops the stage.
+
+A level can turn the changes off with eco_repair set to 0 in its settings, and ECO_REPAIR=0 on the make command line does the same for one build. Both passes then report the extracted timing and mend overlaps only. Neither level sets eco_repair.
 
 Final database and GDS
 ----------------------
