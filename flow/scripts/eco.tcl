@@ -9,14 +9,134 @@ if {[info exists ::env(ECO_PASS)]} {
 if {$eco_pass == 1} {
     set eco_name eco
     set twin_prefix clock_twin
+    set detour_prefix detour
     read_db $build_dir/route.odb
     set spef_dir $build_dir/spef
 } else {
     set eco_name eco$eco_pass
     set twin_prefix clock_twin$eco_pass
+    set detour_prefix detour$eco_pass
     read_db $build_dir/eco.odb
     set spef_dir $build_dir/spef_eco
 }
+
+proc nearest_point {points x y} {
+    set best {}
+    set best_distance inf
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# the point half way along a net's route from its driver to one load, in database units, or
+# nothing where the route does not join them
+proc route_middle {net driver load} {
+    set neighbours {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set last {}
+    set junctions {}
+    set segments {}
+    set points {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            set last {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            # a branch starts at a point of the route decoded before
+            set last {}
+            if {[dict exists $junctions [$decoder getJunctionValue]]} {
+                set last [dict get $junctions [$decoder getJunctionValue]]
+            }
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last] && $point ne $last} {
+                lappend segments [list {*}$last {*}$point]
+            }
+            set last $point
+            dict set points $point 1
+            dict set junctions [$decoder getJunctionId] $point
+        } elseif {[llength $last]} {
+            dict set junctions [$decoder getJunctionId] $last
+        }
+    }
+
+    # A path can start or end inside another one's segment, which is then split there.
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set inner [list [list $x1 $y1] [list $x2 $y2]]
+        foreach point [dict keys $points] {
+            lassign $point x y
+            if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)
+                    && ($x == $x1 && $x1 == $x2 || $y == $y1 && $y1 == $y2)} {
+                lappend inner $point
+            }
+        }
+        set axis [expr {$x1 == $x2 ? 1 : 0}]
+        set inner [lsort -unique [lsort -integer -index $axis $inner]]
+        set inner [lsort -integer -index $axis $inner]
+        for {set index 1} {$index < [llength $inner]} {incr index} {
+            set from [lindex $inner [expr {$index - 1}]]
+            set to [lindex $inner $index]
+            dict lappend neighbours $from $to
+            dict lappend neighbours $to $from
+        }
+    }
+    if {![dict size $neighbours]} {
+        return {}
+    }
+
+    # shortest paths along the route from the point nearest to the driver; pieces that meet
+    # only on a pin's own shape are not joined, so the load takes the nearest point reached
+    lassign [$driver getAvgXY] found pin_x pin_y
+    set start [nearest_point [dict keys $neighbours] $pin_x $pin_y]
+    set distance [dict create $start 0]
+    set previous {}
+    set open [list $start]
+    while {[llength $open]} {
+        set current [lindex $open 0]
+        foreach point $open {
+            if {[dict get $distance $point] < [dict get $distance $current]} {
+                set current $point
+            }
+        }
+        set open [lsearch -all -inline -not -exact $open $current]
+        foreach next [dict get $neighbours $current] {
+            set length [expr {[dict get $distance $current] + abs([lindex $next 0] - [lindex $current 0]) + abs([lindex $next 1] - [lindex $current 1])}]
+            if {![dict exists $distance $next] || $length < [dict get $distance $next]} {
+                dict set distance $next $length
+                dict set previous $next $current
+                lappend open $next
+            }
+        }
+    }
+    lassign [$load getAvgXY] found pin_x pin_y
+    set goal [nearest_point [dict keys $distance] $pin_x $pin_y]
+
+    # walk back from the load to half the length
+    set half [expr {[dict get $distance $goal] / 2.0}]
+    set point $goal
+    while {[dict exists $previous $point]} {
+        set before [dict get $previous $point]
+        set reach [dict get $distance $before]
+        if {$reach <= $half} {
+            set fraction [expr {($half - $reach) / max(1.0, [dict get $distance $point] - $reach)}]
+            return [list [expr {round([lindex $before 0] + $fraction * ([lindex $point 0] - [lindex $before 0]))}] \
+                [expr {round([lindex $before 1] + $fraction * ([lindex $point 1] - [lindex $before 1]))}]]
+        }
+        set point $before
+    }
+    return $start
+}
+
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -127,6 +247,68 @@ if {![info exists eco_repair] || $eco_repair} {
     # behind a twin that the repairs had not timed).
     if {$twins} {
         global_connect
+    }
+
+    # long detours
+    # The top's router took some nets round the canceller, whose abstract blocks met1 to met4:
+    # 1.4 to 1.5 mm of wire between ends 0.7 to 1 mm apart, and 1.0 to 1.65 ns at ss on their
+    # far pins (run signoff-core-4). repair_design buffers along the straight line, where the
+    # canceller leaves no room, so such a net gets a buffer half way along its route, which
+    # drives the loads nearer to that point than to the driver.
+    set detour_slew_limit 0.95
+    set detour_buffer sky130_fd_sc_hd__buf_16
+    set detours 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set driver NULL
+        set worst 0
+        set far NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set slew [$vertex slew_scenes_string $edge $slow max 0 4]
+                    if {[string is double -strict $slew] && $slew > $worst} {
+                        set worst $slew
+                        set far $iterm
+                    }
+                }
+            }
+        }
+        if {$driver eq "NULL" || $worst <= $detour_slew_limit} {
+            continue
+        }
+        set middle [route_middle $net $driver $far]
+        if {![llength $middle]} {
+            continue
+        }
+        lassign $middle middle_x middle_y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $middle_x) + abs($y - $middle_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        incr detours
+        insert_buffer -buffer_cell $detour_buffer -load_pins $loads \
+            -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
+            -buffer_name ${detour_prefix}_$detours -net_name ${detour_prefix}_net_$detours
+        puts [format "eco: %s at %.3f ns on %s, a buffer half way along its route for %d loads" \
+            [$net getName] $worst [[$far getInst] getName] [llength $loads]]
     }
 
     # Slew and load are repaired on the extracted parasitics, which show the detours that the
