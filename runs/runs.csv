@@ -50,3 +50,6 @@ core-route-6,exc_core,"global route (overflow 219 in the strip beside the compos
 core-route-7,exc_core,"global route with the edge-strip blockages",,3331456,39,0.130,0.0,0.082,,0,,core-route-6.rst
 liberty-check-4,both,"Liberty check on this build's databases: every line within 0.0005 ns",,,,,,,,,,liberty-check.rst
 signoff-core-3,exc_core,"whole sign-off with --record against signoff-canceller-6 (FAIL: hold at tt/ff on 3 endpoints, one cell's tap; transition open)",28780,316235,39.4,1.245,0.0,-0.094,,0,0,signoff-3.rst
+signoff-canceller-7,exc_canceller,"whole sign-off with --record on this build's databases (floorplan, ECO and finish run again, same content): SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,signoff-4.rst
+signoff-core-4,exc_core,"whole sign-off with --record after the tree-stage branch twin, well taps and second ECO pass (FAIL: transition at ss, 42 pins on eight nets routed round the canceller)",28307,308582,39.3,0.363,0.0,0.027,,0,0,signoff-4.rst
+core-route-8,exc_core,"global route after the well taps and the tree-stage branch twin (antenna repair: 199 jumpers, 2,089 diodes, 40 nets left for the detailed routes)",,,39,-0.436,-0.436,0.066,,0,,signoff-4.rst
