@@ -81,7 +81,16 @@ build/%/eco2.hash: build/%/eco.odb build/%/spef_eco.done FORCE
 	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
 	    build/$*/spef_eco/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
 
-build/%/finish.hash: build/%/eco2.odb FORCE
+# A third pass catches the long nets that the second pass's routing took round the canceller
+# (three nets over 1 ns at ss after two passes, run signoff-core-5).
+build/%/extract_eco2.hash: build/%/eco2.odb FORCE
+	$(call inputs_hash,flow/scripts/extract.tcl $(session) flow/$*.tcl $<)
+
+build/%/eco3.hash: build/%/eco2.odb build/%/spef_eco2.done FORCE
+	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
+	    build/$*/spef_eco2/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
+
+build/%/finish.hash: build/%/eco3.odb FORCE
 	$(call inputs_hash,flow/scripts/finish.tcl $(session) flow/$*.tcl $<)
 
 build/%/gds.hash: build/%/final.odb FORCE
@@ -126,6 +135,15 @@ build/%/eco2.odb: build/%/eco2.hash
 	LEVEL=$* THREADS=$(THREADS_$*) ECO_PASS=2 $(OPENROAD) flow/scripts/eco.tcl > build/$*/eco2.log 2>&1 \
 	    || { tail -20 build/$*/eco2.log; false; }
 
+build/%/spef_eco2.done: build/%/extract_eco2.hash
+	LEVEL=$* THREADS=$(THREADS_$*) EXTRACT_SOURCE=eco2 $(OPENROAD) flow/scripts/extract.tcl > build/$*/extract_eco2.log 2>&1 \
+	    || { tail -20 build/$*/extract_eco2.log; false; }
+	touch $@
+
+build/%/eco3.odb: build/%/eco3.hash
+	LEVEL=$* THREADS=$(THREADS_$*) ECO_PASS=3 $(OPENROAD) flow/scripts/eco.tcl > build/$*/eco3.log 2>&1 \
+	    || { tail -20 build/$*/eco3.log; false; }
+
 # the final database, DEF and netlist, then the GDS streamed from the DEF
 build/%/final.odb: build/%/finish.hash
 	LEVEL=$* THREADS=$(THREADS_$*) $(OPENROAD) flow/scripts/finish.tcl > build/$*/finish.log 2>&1 \
@@ -161,9 +179,9 @@ build/$(BLOCK)/$(BLOCK)_ss.lib build/$(BLOCK)/$(BLOCK)_tt.lib build/$(BLOCK)/$(B
 build/$(TOP)/floorplan.hash: build/$(BLOCK)/abstract_lef.done
 
 .PRECIOUS: build/%/synth.hash build/%/floorplan.hash build/%/pdn.hash build/%/global_place.hash build/%/scan.hash \
-    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash build/%/extract_eco.hash build/%/eco2.hash build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash build/%/antenna_lef.hash \
+    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash build/%/extract_eco.hash build/%/eco2.hash build/%/extract_eco2.hash build/%/eco3.hash build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash build/%/antenna_lef.hash \
     build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb build/%/place.odb \
-    build/%/cts.odb build/%/global_route.odb build/%/route.odb build/%/spef.done build/%/eco.odb build/%/spef_eco.done build/%/eco2.odb build/%/final.odb build/%/final.gds build/%/abstract.done build/%/abstract_lef.done
+    build/%/cts.odb build/%/global_route.odb build/%/route.odb build/%/spef.done build/%/eco.odb build/%/spef_eco.done build/%/eco2.odb build/%/spef_eco2.done build/%/eco3.odb build/%/final.odb build/%/final.gds build/%/abstract.done build/%/abstract_lef.done
 
 .PHONY: synth-canceller floorplan-canceller pdn-canceller global-place-canceller scan-canceller place-canceller \
     cts-canceller route-canceller final-canceller abstract-canceller

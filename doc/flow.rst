@@ -62,9 +62,13 @@ Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, o
      - flow/scripts/eco.tcl (ECO_PASS=2)
      - eco.odb, spef_eco/, the functional SDC
      - eco2.odb, reports/eco2_drc.rpt, eco2_antenna.rpt
+   * - extraction and third ECO pass
+     - flow/scripts/extract.tcl (EXTRACT_SOURCE=eco2), flow/scripts/eco.tcl (ECO_PASS=3)
+     - eco2.odb, spef_eco2/, the functional SDC
+     - spef_eco2/, eco3.odb, reports/eco3_drc.rpt, eco3_antenna.rpt
    * - finish
      - flow/scripts/finish.tcl
-     - eco2.odb
+     - eco3.odb
      - final.odb, final.def, final.v, final_spef/ss.spef, tt.spef and ff.spef
    * - GDS
      - flow/scripts/gds.py (KLayout)
@@ -419,14 +423,15 @@ flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corn
 flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
 
 #. Slow clock leaves. Every clock net with a register clock pin over 140 ps at tt (the specification's limit is 150 ps) gets a twin of its driver, fed from the same net and placed at the centre of the far half of its sinks, which move to the twin. No stage is added, so the registers' latency hardly moves. On the canceller one leaf of nine registers spread over about 300 um had 160 ps (run canceller-eco-2).
-#. repair_design on the extracted parasitics, which show the detours that the routes took, then setup repair and hold repair.
+#. Long detours. Every signal net with a load over 0.95 ns at ss gets a buf_16 half way along its detailed route from the driver to that load, which drives the loads nearer to that point than to the driver. The route is read from the net's wires, split wherever a branch meets a segment, and searched for the shortest path. The top's router takes some nets round the canceller, whose abstract blocks met1 to met4, with up to 2.2 mm of wire for ends 0.7 to 1 mm apart, and repair_design buffers only along the straight line across the canceller (42 pins on eight nets over 1 ns at ss in run signoff-core-4).
+#. repair_design on the extracted parasitics, then setup repair and hold repair. These repairs buffer and size along the straight line between a net's pins, and see the nets that this stage has changed without extracted wires.
 #. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
 #. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
 #. Antennas. While check_antennas finds a violation, up to three rounds of diode repair and detailed routing follow (reports/eco_antenna.rpt).
 
-The ECO then runs a second time (ECO_PASS=2) on the extraction of its own result and writes eco2.odb, which the finish stage reads. The first pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. The second pass repairs these on their parasitics. Its own antenna rounds, if any, add load that no later repair sees, and sign-off judges it.
+The ECO then runs twice more, each pass (ECO_PASS=2 and 3) on the extraction of the pass before, and the finish stage reads eco3.odb. A pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires, and its routing can take a long net that crossed a new cell round the canceller again. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. After two passes, three long nets rerouted by the second pass were over 1 ns at ss (worst 1.648 ns, run signoff-core-5). The last pass's own changes are seen by sign-off only.
 
-When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log or eco2.log) for it. Any other error stops the stage.
+When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log, eco2.log or eco3.log) for it. Any other error stops the stage.
 
 A level can turn the changes off with eco_repair set to 0 in its settings, and ECO_REPAIR=0 on the make command line does the same for one build. Both passes then report the extracted timing and mend overlaps only. Neither level sets eco_repair.
 

@@ -1,7 +1,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/clock_twin.tcl
 
-# The first pass works on the routed database, the second on the first pass's result.
+# The first pass works on the routed database, each later one on the result of the pass before.
 set eco_pass 1
 if {[info exists ::env(ECO_PASS)]} {
     set eco_pass $::env(ECO_PASS)
@@ -16,8 +16,9 @@ if {$eco_pass == 1} {
     set eco_name eco$eco_pass
     set twin_prefix clock_twin$eco_pass
     set detour_prefix detour$eco_pass
-    read_db $build_dir/eco.odb
-    set spef_dir $build_dir/spef_eco
+    set eco_source [expr {$eco_pass == 2 ? "eco" : "eco[expr {$eco_pass - 1}]"}]
+    read_db $build_dir/$eco_source.odb
+    set spef_dir $build_dir/spef_$eco_source
 }
 
 proc nearest_point {points x y} {
