@@ -82,7 +82,7 @@ build/%/eco2.hash: build/%/eco.odb build/%/spef_eco.done FORCE
 	    build/$*/spef_eco/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
 
 # A third pass catches the long nets that the second pass's routing took round the canceller
-# (three nets over 1 ns at ss after two passes, run signoff-core-5).
+# (three nets over 1 ns at ss after two passes, run core-eco-5).
 build/%/extract_eco2.hash: build/%/eco2.odb FORCE
 	$(call inputs_hash,flow/scripts/extract.tcl $(session) flow/$*.tcl $<)
 
