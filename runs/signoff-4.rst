@@ -89,3 +89,15 @@ flat_timing passed in both modes (func setup +0.363 / +3.259 / +3.912 ns and hol
      - 88.9 mW, 0.033%
 
 signoff-canceller-7 ran the canceller's whole configuration again on its databases from this build and passed with the figures of signoff-canceller-6 (SIGNOFF PASS, 27 passed).
+
+core-eco-5: detour buffers in two passes
+----------------------------------------
+
+The first pass of the new ECO buffered net747 (1.089 ns) and net1502 (1.227 ns) half way along their routes, and the second pass net741 (0.981 ns). The other nets of signoff-core-4 were under 0.95 ns on the routed database and on the first pass's extraction, and came out over 1 ns again on the final extraction::
+
+    net886  1.648 ns at ss  (_18687_/B)
+    net2428 1.156 ns
+    net697  1.086 ns
+    net700  0.993 ns
+
+The second pass's new cells lay on the routes of these nets north of the canceller (net886 runs on met1 along y = 2080 um there), so they were routed again with the second pass's changes and took the same detour, after the last extraction that a repair reads. The whole sign-off run of this build was stopped before it ended, since the transition check would fail on those nets; the figures above come from a short OpenSTA session on the final database and its extraction. A third ECO pass now works on the second pass's extraction. Passes one and two were not run again for it: the change only tells a pass beyond the second where to find its input, and their hashes were brought up to date by hand.
