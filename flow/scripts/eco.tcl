@@ -34,8 +34,9 @@ proc nearest_point {points x y} {
     return $best
 }
 
-# the point half way along a net's route from its driver to one load, in database units, or
-# nothing where the route does not join them
+# the point half way along a net's route from its driver to one load, in database units, and
+# the loads that lie farther than that point along the route, or nothing where the route does
+# not join the driver and that load
 proc route_middle {net driver load} {
     set neighbours {}
     set decoder [odb::dbWireDecoder]
@@ -122,8 +123,20 @@ proc route_middle {net driver load} {
     lassign [$load getAvgXY] found pin_x pin_y
     set goal [nearest_point [dict keys $distance] $pin_x $pin_y]
 
-    # walk back from the load to half the length
+    # loads beyond half the length, each at the point reached nearest to its pin
     set half [expr {[dict get $distance $goal] / 2.0}]
+    set far_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {[dict get $distance [nearest_point [dict keys $distance] $pin_x $pin_y]] > $half} {
+            lappend far_loads $iterm
+        }
+    }
+
+    # walk back from the load to half the length
     set point $goal
     while {[dict exists $previous $point]} {
         set before [dict get $previous $point]
@@ -131,11 +144,11 @@ proc route_middle {net driver load} {
         if {$reach <= $half} {
             set fraction [expr {($half - $reach) / max(1.0, [dict get $distance $point] - $reach)}]
             return [list [expr {round([lindex $before 0] + $fraction * ([lindex $point 0] - [lindex $before 0]))}] \
-                [expr {round([lindex $before 1] + $fraction * ([lindex $point 1] - [lindex $before 1]))}]]
+                [expr {round([lindex $before 1] + $fraction * ([lindex $point 1] - [lindex $before 1]))}] $far_loads]
         }
         set point $before
     }
-    return $start
+    return {}
 }
 
 source flow/scripts/rc.tcl
@@ -255,7 +268,7 @@ if {![info exists eco_repair] || $eco_repair} {
     # 1.4 to 1.5 mm of wire between ends 0.7 to 1 mm apart, and 1.0 to 1.65 ns at ss on their
     # far pins (run signoff-core-4). repair_design buffers along the straight line, where the
     # canceller leaves no room, so such a net gets a buffer half way along its route, which
-    # drives the loads nearer to that point than to the driver.
+    # drives the loads beyond that point along the route.
     set detour_slew_limit 0.95
     set detour_buffer sky130_fd_sc_hd__buf_16
     set detours 0
@@ -289,19 +302,13 @@ if {![info exists eco_repair] || $eco_repair} {
         if {![llength $middle]} {
             continue
         }
-        lassign $middle middle_x middle_y
-        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign $middle middle_x middle_y far_loads
         set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            if {abs($x - $middle_x) + abs($y - $middle_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
-                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            }
+        foreach iterm $far_loads {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
         if {![llength $loads]} {
+            puts "eco: [$net getName] at $worst ns has no load beyond the middle of its route"
             continue
         }
         incr detours
