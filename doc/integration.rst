@@ -81,7 +81,7 @@ Clocks
 
 clk_adc rises with every second rising edge of clk_smp, and every path between the two is timed single-cycle against that phase at the block's pins. The chip must deliver both clocks to the block's pins with the edge alignment that the synthesizer gives them. The converters take their clocks straight from the synthesizer, and the ADC and DAC budgets are counted from clk_adc and clk_smp at the block's pins. Any difference in arrival between a converter's clock pin and the block's clock pin therefore comes off those budgets, so the chip must route each clock to the converter and to the block with matched delay. clk_stl and clk_ring are asynchronous to clk_smp and to each other, and their budgets are counted from their own trees inside the block, which the Liberty views include.
 
-Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-3 and signoff-canceller-6, in ns):
+Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-4 and signoff-canceller-7, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -91,25 +91,25 @@ Insertion delay from each clock pin to the registers, as routed (scripts/clock_r
      - tt
      - ff
    * - clk_smp, registers of both levels
-     - 3.023 to 4.030
-     - 1.679 to 2.219
-     - 1.097 to 1.455
+     - 3.152 to 3.791
+     - 1.768 to 2.140
+     - 1.165 to 1.409
    * - clk_smp, SRAM clock pins
-     - 2.763 to 3.579
-     - 1.544 to 1.987
-     - 1.002 to 1.299
+     - 3.273 to 3.401
+     - 1.819 to 1.888
+     - 1.188 to 1.229
    * - clk_adc
-     - 3.518 to 3.758
-     - 1.930 to 2.046
-     - 1.286 to 1.353
+     - 3.417 to 3.640
+     - 1.877 to 1.987
+     - 1.247 to 1.318
    * - clk_stl
-     - 2.065 to 2.282
-     - 1.154 to 1.265
-     - 0.780 to 0.843
+     - 2.108 to 2.316
+     - 1.184 to 1.290
+     - 0.798 to 0.859
    * - clk_ring
-     - 2.119 to 2.317
-     - 1.163 to 1.258
-     - 0.764 to 0.819
+     - 2.142 to 2.415
+     - 1.171 to 1.333
+     - 0.767 to 0.876
 
 At ss the clk_smp and clk_adc figures exceed the specification's limits of 3.5 ns and 3.0 ns, and clk_smp's spread exceeds its skew limit of 0.6 ns, which are open items of the block.
 
@@ -238,7 +238,7 @@ The block has one supply pair, vccd1 and vssd1, and its supply pins are its met5
 
 The specification's static IR-drop limit of 3% per rail is shared as 2% inside exc_core and 1% inside exc_canceller, because the drops of the two levels add. Both levels' drops are counted from their own supply pins, with each SRAM taken at 3 mW, so the drop of the chip's network up to the block's met5 pins is the chip's to budget.
 
-In signoff-core-3 and signoff-canceller-6 the static drop was 0.031% inside exc_core and 0.015% inside exc_canceller (0.046% together), and the core drew 91.1 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.9 mW in its own run; the SRAMs enter at their typical-only views, so these figures are estimates.
+In signoff-core-4 and signoff-canceller-7 the static drop was 0.033% inside exc_core and 0.015% inside exc_canceller (0.048% together), and the core drew 88.9 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.9 mW in its own run; the SRAMs enter at their typical-only views, so these figures are estimates.
 
 Converter timing views
 ----------------------
@@ -282,10 +282,8 @@ Timing inside the block rests on the SRAMs' typical-only views, which the constr
 Open items
 ----------
 
-The block is not signed off. exc_canceller passed its whole sign-off run (signoff-canceller-6). exc_core's whole run signoff-core-3 left these items, each listed with its cause in signoff/pending and runs/signoff-3.rst:
+The block is not signed off. exc_canceller passed its whole sign-off runs (signoff-canceller-6, and signoff-canceller-7 on the databases of this build). exc_core's last whole run, signoff-core-4, left these items, each listed with its cause in signoff/pending and runs/signoff-4.rst:
 
-- Hold misses of 57 ps at tt and 94 ps at ff on three endpoints inside the correlator, in both modes, which flat timing shows as well.
-- One cell without a tap on its well in the west strip below u_delay_fm0.
-- Transition over 1 ns at ss on 47 pins of three nets that carry late antenna diodes (worst 1.426 ns).
-- Insertion delay at ss above 3.5 ns on clk_smp and 3.0 ns on clk_adc, and clk_smp skew above 0.6 ns (table above).
+- Transition over 1 ns at ss on 42 pins of eight long nets that the router took round the canceller (worst 1.647 ns). The ECO now buffers such nets half way along their routes, and the build with that change has not yet had its whole run.
+- Insertion delay at ss above 3.5 ns on clk_smp and 3.0 ns on clk_adc, and clk_smp skew of 0.639 ns at ss against 0.6 ns (table above).
 - About 53,900 synthesized cells in both levels against the specification's estimate of about 38,000.

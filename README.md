@@ -2,7 +2,7 @@
 
 Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM-plus-HD booster exciter in sky130 (sky130_fd_sc_hd and the kit's OpenRAM SRAM macros), clocked at 83.349 MHz. It takes the studio stream from the STL receiver, delays the FM composite and OFDM samples by amounts that firmware sets (up to 2.75 ms, six SRAMs), modulates them to complex baseband for the DAC with a CORDIC and a 2x halfband interpolator, cancels the transmitter's coupling into the receive ADC with a complex LMS canceller of 32 taps (the hardened partition `exc_canceller`), and correlates the cancelled signal against its cyclic prefix with a history in three more SRAMs. It has four clocks (clk_smp, clk_adc, clk_stl, clk_ring), func and shift modes, and an L-shaped outline around the converter pair.
 
-The design is not signed off. The canceller signs off: `signoff run` whole on signoff/exc_canceller.toml ended in SIGNOFF PASS in both modes at the slow, typical and fast corners (run signoff-canceller-6). The top's whole run against it, signoff-core-3, passed 27 checks, failed on hold at tt and ff on three endpoints and on the tap of one cell, and stays open on transition at ss on three nets (runs/signoff-3.rst). Both levels were built from their netlists by the flow of commit 04c37a3, with nothing held, as runs/signoff-3.rst explains. Every check that did not pass is in `signoff/pending` with its figure and cause, and runs/ records the runs. The RTL is frozen (runs/rtl-freeze.rst); one simulation-only change to two canceller assertions since then has its own record there.
+The design is not signed off. The canceller signs off: `signoff run` whole on signoff/exc_canceller.toml ended in SIGNOFF PASS in both modes at the slow, typical and fast corners (runs signoff-canceller-6 and signoff-canceller-7, the second on this build's databases). The top's last whole run against it, signoff-core-4, passed 29 checks, slack (hold at every corner in both modes), placement and antennas among them, and failed on transition at ss on 42 pins of eight long nets that the router took round the canceller (runs/signoff-4.rst). The ECO now buffers such nets half way along their routes in three passes, each on the extraction of the one before; the top's build with it has not yet had its whole sign-off run. Both levels were built by make from their netlists with the committed flow, as runs/signoff-4.rst explains. Every check that did not pass is in `signoff/pending` with its figure and cause, and runs/ records the runs. The RTL is frozen (runs/rtl-freeze.rst); one simulation-only change to two canceller assertions since then has its own record there.
 
 ![exc_core routed on the L outline: nine SRAMs upright or flipped (dark), exc_canceller at the elbow beside the notch corner, registers coloured by unit](runs/exc_core-final.png)
 
@@ -10,43 +10,43 @@ exc_core as routed (signoff-core-3): the nine SRAMs, every one upright or flippe
 
 ## Targets and results
 
-Figures come from the whole runs signoff-canceller-6 and signoff-core-3 and from the project's own scripts run on their outputs (`make own-checks`, `make scan-shift`, `make views`), unless a row names another run. Timing is with extracted parasitics, 5% derates and the specification's uncertainty. Figures that rest on the SRAMs' typical-only views or on the canceller's Liberty views are estimates.
+Figures come from the whole runs signoff-canceller-7 and signoff-core-4 and from the project's own scripts run on their outputs (`make own-checks`, `make scan-shift`, `make views`), unless a row names another run. Timing is with extracted parasitics, 5% derates and the specification's uncertainty. Figures that rest on the SRAMs' typical-only views or on the canceller's Liberty views are estimates.
 
-| Target (specification) | Limit | exc_canceller (signoff-canceller-6) | exc_core (signoff-core-3) |
+| Target (specification) | Limit | exc_canceller (signoff-canceller-7) | exc_core (signoff-core-4) |
 |---|---|---|---|
-| setup, func, ss / tt / ff | WNS 0 | +0.885 / +4.883 / +5.944 ns, TNS 0 | +1.245 / +3.206 / +3.897 ns, TNS 0 |
-| setup, shift, ss / tt / ff | WNS 0 | +27.992 / +28.799 / +29.098 ns | +20.433 / +22.207 / +22.898 ns |
-| hold, func, ss / tt / ff | 0 with 50 ps uncertainty | +0.503 / +0.182 / +0.077 ns | +0.117 / -0.057 / -0.094 ns (1 and 3 endpoints miss) |
-| hold, shift, ss / tt / ff | 0 with 50 ps uncertainty | +0.503 / +0.182 / +0.077 ns | +0.117 / -0.057 / -0.094 ns |
-| hold-repair cells (scripts/hold_area.tcl) | under 8% of cell area | 0.21% (64 cells, 641 um2) at ss, tt and ff | 0.85% (267 cells, 2,673 um2) at ss, tt and ff |
-| flat timing across both levels (scripts/flat_timing.tcl) | WNS 0 | | func setup +0.939 / +3.206 / +3.897 ns, hold +0.117 / -0.057 / -0.094 ns; shift setup +20.433 / +22.207 / +22.898 ns, hold the same; fails on the top's hold misses |
-| skew per domain, ss / tt / ff (scripts/clock_report.tcl) | 0.6 ns | clk_smp 0.295 / 0.160 / 0.106 ns | clk_smp registers 1.007 / 0.540 / 0.358 ns, with the SRAM clock pins 1.267 / 0.675 / 0.453; clk_adc 0.240 / 0.115 / 0.067; clk_stl 0.216 / 0.111 / 0.063; clk_ring 0.198 / 0.095 / 0.055 |
-| clk_smp / clk_adc skew at the crossing registers, ss / tt / ff | 0.6 ns | | 0.378 / 0.246 / 0.147 ns |
-| insertion delay at ss, latest register (tt in brackets) | 3.5 ns clk_smp, 3.0 ns others | 3.000 ns from its own pin (1.653) | clk_smp 4.030 (2.219), clk_adc 3.758 (2.046), clk_stl 2.282 (1.265), clk_ring 2.317 (1.258) ns |
-| clock-pin slew at tt | 150 ps | 134 ps, none over | 138 ps, none over |
-| transition at ss | 1 ns | none over, worst 0.894 ns | 47 pins over on three nets, worst 1.426 ns (late antenna diodes) |
-| static IR drop (scripts/ir_share.py) | 1% canceller, 2% top, 3% together | 0.015% | 0.031% (0.046% together) |
-| power at the bench workload (tt) | | 19.9 mW | 91.1 mW for the whole core, SRAMs at their views |
-| utilization | 46% at the start over the L | 64.3% of its core (705.64 x 704.48 um die) | 39.4% of the L's core (cells, taps and macros); die 8,520,577 um2 against the frozen 8,520,600 |
-| cells | about 38,000 | 33,138 synthesized, 36,439 placed | 20,774 synthesized and 28,780 placed outside the canceller; 52,176 cells in both levels by the level check |
+| setup, func, ss / tt / ff | WNS 0 | +0.885 / +4.883 / +5.944 ns, TNS 0 | +0.363 / +3.259 / +3.912 ns, TNS 0 |
+| setup, shift, ss / tt / ff | WNS 0 | +27.992 / +28.799 / +29.098 ns | +20.565 / +22.260 / +22.914 ns |
+| hold, func, ss / tt / ff | 0 with 50 ps uncertainty | +0.503 / +0.182 / +0.077 ns | +0.190 / +0.101 / +0.027 ns |
+| hold, shift, ss / tt / ff | 0 with 50 ps uncertainty | +0.503 / +0.182 / +0.077 ns | +0.320 / +0.101 / +0.027 ns |
+| hold-repair cells (scripts/hold_area.tcl) | under 8% of cell area | 0.21% (64 cells, 641 um2) at ss, tt and ff | 0.62% (192 cells, 1,922 um2) at ss, tt and ff |
+| flat timing across both levels (scripts/flat_timing.tcl) | WNS 0 | | pass: func setup +0.363 / +3.259 / +3.912 ns, hold +0.190 / +0.101 / +0.027 ns; shift setup +20.565 / +22.260 / +22.914 ns, hold +0.334 / +0.101 / +0.027 ns |
+| skew per domain, ss / tt / ff (scripts/clock_report.tcl) | 0.6 ns | clk_smp 0.295 / 0.160 / 0.106 ns | clk_smp 0.639 / 0.372 / 0.244 ns, the same with the SRAM clock pins; clk_adc 0.223 / 0.110 / 0.071; clk_stl 0.207 / 0.106 / 0.061; clk_ring 0.273 / 0.163 / 0.108 |
+| clk_smp / clk_adc skew at the crossing registers, ss / tt / ff | 0.6 ns | | 0.194 / 0.146 / 0.099 ns |
+| insertion delay at ss, latest register (tt in brackets) | 3.5 ns clk_smp, 3.0 ns others | 3.000 ns from its own pin (1.653) | clk_smp 3.791 (2.140), clk_adc 3.640 (1.987), clk_stl 2.316 (1.290), clk_ring 2.415 (1.333) ns |
+| clock-pin slew at tt | 150 ps | 134 ps, none over | 147 ps, none over |
+| transition at ss | 1 ns | none over, worst 0.894 ns | 42 pins over on eight nets routed round the canceller, worst 1.647 ns |
+| static IR drop (scripts/ir_share.py) | 1% canceller, 2% top, 3% together | 0.015% | 0.033% (0.048% together) |
+| power at the bench workload (tt) | | 19.9 mW | 88.9 mW for the whole core, SRAMs at their views |
+| utilization | 46% at the start over the L | 64.3% of its core (705.64 x 704.48 um die) | 39.3% of the L's core (cells, taps and macros); die 8,520,577 um2 against the frozen 8,520,600 |
+| cells | about 38,000 | 33,138 synthesized, 36,439 placed | 20,774 synthesized and 28,307 placed outside the canceller; 52,176 cells in both levels by the level check |
 | DRC (kit's deck), router markers | none | 0, 0 | 0, 0 |
 | LVS | clean | pass | pass |
 | antenna | no net over | pass | pass |
-| placement | legal, taps | pass | one cell without a tap on its well |
+| placement | legal, taps | pass | pass, every cell within 13.8 um of a tap |
 | throughput, transmit and receive | 56 cycles a sample | | 56 and 56 (run test=workload) |
 | testbench, coverage (lines, branches) | every run, 90% | 5 of 5 items, 100% / 100% | 17 of 17 items with 11 runs, 100% / 98.7% |
 | mutants, all and control | 85%, 70% | 100%, 100% | 96.7%, 95% |
 | gate simulation | passes | pass | pass |
 | scan shift through every chain (`make scan-shift`) | 16 chains | 8 of 8 | 16 of 16, the canceller inside |
 | four-state simulation (`make test-four-state`) | no control output unknown after reset | | pass |
-| Liberty views against flat timing (`make views`) | within 10 ps | every line within 0.5 ps at every corner (run liberty-check-4) | every line within 0.5 ps at every corner, views from a flat session of both levels |
-| converter timing views (`make converter-timing`) | agree with the SDC within 15 ps | | agree at every corner, within 11 ps |
+| Liberty views against flat timing (`make views`) | within 10 ps | every line within 0.5 ps at every corner (run liberty-check-4, on the databases of signoff-canceller-6, whose content this build kept) | every line within 0.5 ps at every corner, views from a flat session of both levels (run liberty-check-4, on signoff-core-3's databases; not run on this build) |
+| converter timing views (`make converter-timing`) | agree with the SDC within 15 ps | | agree at every corner, within 11 ps (on signoff-core-3's databases; not run on this build) |
 
 ## Closed and open
 
-Closed in this round, each with its record in runs/: the canceller's clock-pin slew and transition (the global route stage repairs on its final routes, the tree stage gives branch registers leaf buffers, the ECO gives a slow leaf a twin driver, runs/canceller-eco-2.rst); its global route overflow, by a core sized for 53% (runs/canceller-route-3.rst); the ECO stage now routes again every net that crosses a new cell on li1 or met1, and repeats antenna repair; the top's antennas (repair with jumpers on the global routes) and its clock-pin slew; its global route overflow beside the composite SRAMs (blocked edge strips, runs/core-route-6.rst); the SRAM clock pins are balanced into clk_smp (skew with them 1.900 to 1.267 ns at ss); the top's level check; UNDERFLOW_COUNT saturation has a directed test; the Liberty views agree with flat timing on both levels. A shallower canceller tree was tried in three variants and gained at most 0.1 ns (runs/canceller-clock-tree.rst).
+Closed in this round, each with its record in runs/signoff-4.rst: the top's hold misses at tt and ff (the long level-one clock branch now gets its twin driver at the tree stage, before the balance, and the ECO runs again on the extraction of its own result), and with them flat timing; the tap of the cell beside a blocked strip (the floorplan adds a tap wherever a free row and its well neighbour have none within 14.5 um); and clk_smp skew at ss fell from 1.007 to 0.639 ns with the twin before the balance. Earlier rounds closed the canceller's electrical and clock items, both levels' antennas and congestion, the SRAM clock balance, the level check and the Liberty check (runs/signoff-3.rst).
 
-Open, in `signoff/pending`, each with its cause in runs/signoff-3.rst: the top's hold misses at tt and ff (the ECO's twin driver changed clock arrivals after the parasitics its hold repair used had been read) and the same misses in flat timing; one cell without a tap beside a blocked strip (the blockage ends inside a row pair); transition on three nets that the ECO's antenna rounds loaded after its slew repair; insertion delay at ss above the limits on clk_smp and clk_adc, and clk_smp skew above 0.6 ns at ss, whose floor is set by about 2.9 mm of trunk to the arm ends and the canceller's own tree of about 3 ns behind its pin; and the cell count, about 40% above the estimate because of the delay mapping that the clock needs. Release 1.0 is not made.
+Open, in `signoff/pending`: transition at ss on eight long nets that the router took round the canceller (signoff-core-4, worst 1.647 ns), for which the ECO now inserts buffers along the route, in a build whose whole run has not ended; insertion delay at ss above the limits on clk_smp (3.791 ns) and clk_adc (3.640 ns), whose floor is set by about 2.9 mm of trunk to the arm ends and the canceller's own tree of about 3 ns behind its pin; clk_smp skew of 0.639 ns at ss against 0.6; and the cell count, about 40% above the estimate because of the delay mapping that the clock needs. Release 1.0 is not made: a clean checkout of commit 853ce22 reproduced the canceller and the top's placement byte for byte before it was stopped for the ECO change.
 
 ## Layout of the repository
 
