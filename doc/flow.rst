@@ -399,9 +399,9 @@ At the top, clk_smp enters at the notch corner, which is the centre of the L's b
 #. The canceller gets a trunk of its own, a clkbuf_16 between the pin and its clock pin.
 #. A clock net whose input pins see more than 0.8 ns at ss gets a twin of its driver for the far half of its sinks (flow/scripts/clock_twin.tcl, the same split as in the ECO). The builder's level-one branch along the west arm, clknet_1_0_0_clock_root_net, reached 1.04 to 1.16 ns there and 1.24 ns after global route, against the 1 ns transition limit. Its twin was added in the ECO before, after the balance, and the registers behind it then arrived up to 1 ns early (run signoff-core-3). The 0.2 ns below the limit is room for the routes' detours.
 #. A clock gate whose registers lag the free registers by more than 0.22 ns takes its clock from higher up the tree, from the nearest buffer within 400 um whose input arrives early enough. The builder balances a gate's clock pin against the free registers, so without this the registers behind a large gate arrive later by the gate and its own tree.
-#. Every leaf net whose registers arrive more than 0.45 ns before the latest leaf gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
+#. Every leaf net whose registers arrive more than 0.35 ns before the latest leaf (0.45 ns until run signoff-core-4, whose registers spread by 0.639 ns at ss) gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
 #. The canceller's trunk, or else the top's tree at its root, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.12 ns of the mean of the top's. The tolerance is just over half of one buffer on the canceller's trunk, so the balance settles without a buffer at the root, which would delay every register of the top by about 0.38 ns.
-#. Each SRAM's clock pin gets clkbuf_4 buffers beside it, one a pass for every pin still early, until it lies within 0.225 ns (half the leaf band) below the mean of the top's registers. The builder ends the SRAM pins on short branches, 0.9 to 1.7 ns ahead of the registers at ss (run signoff-core-2), and they count in clk_smp's skew. The half-cycle read paths had 2.4 ns to spare.
+#. Each SRAM's clock pin gets clkbuf_4 buffers beside it, one a pass for every pin still early, until it lies within 0.175 ns (half the leaf band) below the mean of the top's registers. The builder ends the SRAM pins on short branches, 0.9 to 1.7 ns ahead of the registers at ss (run signoff-core-2), and they count in clk_smp's skew. The half-cycle read paths had 2.4 ns to spare.
 #. clk_adc gets clkbuf_4 buffers at its root until its registers at the crossing to clk_smp are within 0.12 ns of the clk_smp registers at that crossing. Each balance stops after 40 buffers.
 
 The run record Clock tree of exc_core keeps the structures tried before this one (runs core-cts-a to core-cts-c). Insertion delay at ss has stayed above the specification's 3.5 ns, with 3.884 ns on clk_smp in run signoff-core-1. The far ends of the arms lie about 2.9 mm from the pin along the routing, which takes about 3 ns at ss before the leaf levels, and the canceller's registers sit behind its own tree.

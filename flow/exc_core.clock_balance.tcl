@@ -103,8 +103,10 @@ proc delay_branch {net_name load_pins tag {balance_buffer sky130_fd_sc_hd__clkbu
 # behind a large gate arrive later by the gate and its own tree. Such a gate takes its clock from
 # higher up the tree, from the buffer whose input arrives about that much earlier and lies
 # within reach. Leaves that still arrive early then get buffers ahead of their driver until they
-# lie within a band below the latest leaf.
-set leaf_band 0.45
+# lie within a band below the latest leaf. With a band of 0.45 ns the registers at ss spread by
+# 0.639 ns against the skew limit of 0.6 (run signoff-core-4), most of it the band itself; 0.35
+# still holds one step of 0.2 ns with room for the spread inside a leaf.
+set leaf_band 0.35
 set leaf_step 0.2
 set tap_reach 400
 
