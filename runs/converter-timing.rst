@@ -209,3 +209,14 @@ Third run, on this build's top (converter-timing-3)
     ss     dac   setup      1.546     1.546      +0.000  dac_i[15]     agree
     converter_timing: PASS
 
+
+Fourth run, on the release build (converter-timing-4)
+-----------------------------------------------------
+
+``make converter-timing`` on the final netlist and SPEF of the release build (signoff-core-5 and signoff-core-7 judged the same databases) passed at every corner, the largest difference 10 ps (ADC setup and hold at ss)::
+
+    ss     adc   setup     12.799    12.809      +0.010  adc_data[10]  agree
+    ss     adc   hold       0.219     0.209      -0.010  adc_data[5]   agree
+    ss     dac   setup      1.596     1.596      +0.000  dac_i[15]     agree
+    ss     dac   hold       4.101     4.101      +0.000  dac_i[15]     agree
+    converter_timing: PASS

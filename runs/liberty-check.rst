@@ -272,3 +272,15 @@ Fourth run, on the databases of this build (liberty-check-4)
 
 ``make views`` wrote both levels' views from the final databases of signoff-canceller-6 and signoff-core-3 and ran the six checks. Every line passed at every corner: 14 lines of the canceller and 28 of the top, each within 0.0005 ns (the check prints three decimals, and every difference printed as 0.000). The liberty_check row left signoff/pending with this run.
 
+
+Fifth run, in the release build (liberty-check-5)
+-------------------------------------------------
+
+``make views`` in the clean checkout of the release build wrote both levels' views from its final databases and ran the six checks. Every line passed at every corner: 14 lines of the canceller and 28 of the top at each corner, each within 0.0005 ns::
+
+    liberty_check exc_canceller ss: PASS
+    liberty_check exc_canceller tt: PASS
+    liberty_check exc_canceller ff: PASS
+    liberty_check exc_core ss: PASS
+    liberty_check exc_core tt: PASS
+    liberty_check exc_core ff: PASS
