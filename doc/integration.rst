@@ -81,7 +81,7 @@ Clocks
 
 clk_adc rises with every second rising edge of clk_smp, and every path between the two is timed single-cycle against that phase at the block's pins. The chip must deliver both clocks to the block's pins with the edge alignment that the synthesizer gives them. The converters take their clocks straight from the synthesizer, and the ADC and DAC budgets are counted from clk_adc and clk_smp at the block's pins. Any difference in arrival between a converter's clock pin and the block's clock pin therefore comes off those budgets, so the chip must route each clock to the converter and to the block with matched delay. clk_stl and clk_ring are asynchronous to clk_smp and to each other, and their budgets are counted from their own trees inside the block, which the Liberty views include.
 
-Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-4 and signoff-canceller-7, in ns):
+Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-7 and signoff-canceller-9, the release run, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +91,27 @@ Insertion delay from each clock pin to the registers, as routed (scripts/clock_r
      - tt
      - ff
    * - clk_smp, registers of both levels
-     - 3.152 to 3.791
-     - 1.768 to 2.140
-     - 1.165 to 1.409
+     - 3.311 to 3.833
+     - 1.857 to 2.143
+     - 1.213 to 1.413
    * - clk_smp, SRAM clock pins
-     - 3.273 to 3.401
-     - 1.819 to 1.888
-     - 1.188 to 1.229
+     - 3.324 to 3.540
+     - 1.851 to 1.957
+     - 1.204 to 1.274
    * - clk_adc
-     - 3.417 to 3.640
-     - 1.877 to 1.987
-     - 1.247 to 1.318
+     - 3.399 to 3.626
+     - 1.864 to 1.976
+     - 1.239 to 1.311
    * - clk_stl
-     - 2.108 to 2.316
-     - 1.184 to 1.290
-     - 0.798 to 0.859
+     - 2.106 to 2.306
+     - 1.182 to 1.284
+     - 0.795 to 0.857
    * - clk_ring
-     - 2.142 to 2.415
-     - 1.171 to 1.333
-     - 0.767 to 0.876
+     - 2.181 to 2.490
+     - 1.193 to 1.374
+     - 0.777 to 0.894
 
-At ss the clk_smp and clk_adc figures exceed the specification's limits of 3.5 ns and 3.0 ns, and clk_smp's spread exceeds its skew limit of 0.6 ns, which are open items of the block.
+At ss the latest clk_smp and clk_adc registers exceed the specification's insertion limits of 3.5 ns and 3.0 ns, an open item of the block. The spread of every domain is within the skew limit of 0.6 ns.
 
 Port budgets
 ------------
@@ -238,7 +238,7 @@ The block has one supply pair, vccd1 and vssd1, and its supply pins are its met5
 
 The specification's static IR-drop limit of 3% per rail is shared as 2% inside exc_core and 1% inside exc_canceller, because the drops of the two levels add. Both levels' drops are counted from their own supply pins, with each SRAM taken at 3 mW, so the drop of the chip's network up to the block's met5 pins is the chip's to budget.
 
-In signoff-core-4 and signoff-canceller-7 the static drop was 0.033% inside exc_core and 0.015% inside exc_canceller (0.048% together), and the core drew 88.9 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.9 mW in its own run; the SRAMs enter at their typical-only views, so these figures are estimates.
+In signoff-core-7 and signoff-canceller-9 the static drop was 0.033% inside exc_core and 0.015% inside exc_canceller (0.047% together), and the core drew 89.8 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.9 mW in its own run; the SRAMs enter at their typical-only views, so these figures are estimates.
 
 Converter timing views
 ----------------------
@@ -282,8 +282,7 @@ Timing inside the block rests on the SRAMs' typical-only views, which the constr
 Open items
 ----------
 
-The block is not signed off. exc_canceller passed its whole sign-off runs (signoff-canceller-6, and signoff-canceller-7 on the databases of this build). exc_core's last whole run, signoff-core-4, left these items, each listed with its cause in signoff/pending and runs/signoff-4.rst:
+In the release run (runs signoff-canceller-9 and signoff-core-7) the sign-off command passed both levels in both modes at every corner. The block is still not signed off, because the project's clock check fails on insertion delay. The two open items are listed with their causes in signoff/pending and runs/signoff-5.rst:
 
-- Transition over 1 ns at ss on 42 pins of eight long nets that the router took round the canceller (worst 1.647 ns). The ECO now buffers such nets half way along their routes, and the build with that change has not yet had its whole run.
-- Insertion delay at ss above 3.5 ns on clk_smp and 3.0 ns on clk_adc, and clk_smp skew of 0.639 ns at ss against 0.6 ns (table above).
+- Insertion delay at ss above 3.5 ns on clk_smp (3.833 ns) and 3.0 ns on clk_adc (3.626 ns), table above.
 - About 53,900 synthesized cells in both levels against the specification's estimate of about 38,000.

@@ -233,7 +233,7 @@ clk_smp enters on the north edge of the notch next to its corner, which is also 
 
 The tree is then balanced at ss. A clock gate whose registers arrive late takes its clock from a buffer higher up the tree, because the builder balances the gate's clock pin and not the registers behind it. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within a band below the latest leaf. The canceller's trunk, or else the top's root, gets buffers until the canceller's registers agree with the top's. Each SRAM's clock pin, which the builder ends on a short branch, gets buffers beside it until it lies within the band of the top's registers, since the SRAM clock pins count in clk_smp's skew. clk_adc's tree is delayed at its root until it matches clk_smp at the registers that pass data between the two clocks. clk_stl and clk_ring have local trees from their pins on the west and north edges. Right after the builder, every group of registers that it hung on a branch net, beside that branch's buffers, gets a leaf buffer of its own, because such registers see the branch's long wire and slow edge. The settings of each step are given in the implementation flow chapter.
 
-The targets are a skew of 0.6 ns in each domain and between clk_smp and clk_adc at the registers that cross between them, and insertion delays of 3.5 ns on clk_smp and 3.0 ns on the other clocks. Insertion at ss has exceeded 3.5 ns in every run so far, with 3.884 ns on clk_smp in run signoff-core-1. The far ends of the arms lie about 2.9 mm from the pin along the routing, and the canceller's own tree takes 2.4 to 3.1 ns at ss (run signoff-canceller-2), to which the top's registers are balanced. clk_adc, balanced to clk_smp, reached 3.504 ns at ss in run signoff-core-1.
+The targets are a skew of 0.6 ns in each domain and between clk_smp and clk_adc at the registers that cross between them, and insertion delays of 3.5 ns on clk_smp and 3.0 ns on the other clocks. Insertion at ss has exceeded 3.5 ns in every run so far, with 3.884 ns on clk_smp in run signoff-core-1 and 3.833 ns in run signoff-core-7, where the skew is 0.522 ns. The far ends of the arms lie about 2.9 mm from the pin along the routing, and the canceller's own tree takes 2.4 to 3.1 ns at ss (run signoff-canceller-2), to which the top's registers are balanced. clk_adc, balanced to clk_smp, reached 3.504 ns at ss in run signoff-core-1.
 
 Power
 -----

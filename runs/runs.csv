@@ -53,3 +53,9 @@ signoff-core-3,exc_core,"whole sign-off with --record against signoff-canceller-
 signoff-canceller-7,exc_canceller,"whole sign-off with --record on this build's databases (floorplan, ECO and finish run again, same content): SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,signoff-4.rst
 signoff-core-4,exc_core,"whole sign-off with --record after the tree-stage branch twin, well taps and second ECO pass (FAIL: transition at ss, 42 pins on eight nets routed round the canceller)",28307,308582,39.3,0.363,0.0,0.027,,0,0,signoff-4.rst
 core-route-8,exc_core,"global route after the well taps and the tree-stage branch twin (antenna repair: 199 jumpers, 2,089 diodes, 40 nets left for the detailed routes)",,,39,-0.436,-0.436,0.066,,0,,signoff-4.rst
+core-build-a,exc_core,"clean checkout of a35ee09 to GDS, three ECO passes, leaf band 0.45 ns; its whole top run failed only on the pending row for transition and was stopped in DRC",,,,,,,,,,signoff-5.rst
+signoff-canceller-8,exc_canceller,"whole sign-off in make signoff from a clean checkout of 3732c8a (final DEF byte for byte as signoff-canceller-7): SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,signoff-5.rst
+signoff-core-5,exc_core,"whole sign-off in make signoff from a clean checkout of 3732c8a, leaf band 0.35 ns, three ECO passes (FAIL only on the pending row with nothing under it and on the recorded setup figure)",28369,310575,39.3,1.060,0.0,0.040,,0,0,signoff-5.rst
+signoff-core-6,exc_core,"whole sign-off with --record on the databases of signoff-core-5, transition row out of the pending list: SIGNOFF PASS",28369,310575,39.3,1.060,0.0,0.040,,0,0,signoff-5.rst
+signoff-canceller-9,exc_canceller,"release 1.0: whole sign-off in make signoff at 509faec on the clean build's databases, lock checked: SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,release-1.0.rst
+signoff-core-7,exc_core,"release 1.0: whole sign-off in make signoff at 509faec on the clean build's databases, lock and record checked: SIGNOFF PASS",28369,310575,39.3,1.060,0.0,0.040,,0,0,release-1.0.rst

@@ -120,3 +120,5 @@ flat_timing passed in both modes, hold_area passed (0.57%, 176 cells), ir_share 
      - 28,369
 
 Flat timing's worst setup path at ss lies inside the canceller (coef_i[15]_reg to u_coef.coef_i[441]_reg, +0.939 ns, against +0.885 ns in the canceller's own run), so the design's worst setup slack at ss is the canceller's, not the top's +1.060 ns. Insertion at ss stays over the limits, as listed in the pending list.
+
+The release run, ``make signoff`` at commit 509faec on these databases (signoff-canceller-9 and signoff-core-7), passed both levels with the same figures and is recorded in runs/release-1.0.rst.
