@@ -52,7 +52,7 @@ build/%/place.hash: build/%/scan.odb FORCE
 	$(call inputs_hash,flow/scripts/place.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< $(call block_views,$*))
 
 build/%/cts.hash: build/%/place.odb FORCE
-	$(call inputs_hash,flow/scripts/cts.tcl $(session) flow/$*.tcl $(wildcard flow/$*.clock_*.tcl) \
+	$(call inputs_hash,flow/scripts/cts.tcl flow/scripts/clock_tree.tcl $(session) flow/$*.tcl $(wildcard flow/$*.clock_*.tcl) \
 	    $(if $(wildcard flow/$*.clock_*.tcl),flow/scripts/clock_twin.tcl) \
 	    constraints/$*.func.sdc $< $(call block_views,$*) $(if $(filter $(TOP),$*),build/$(BLOCK)/clock_latency.txt))
 

@@ -43,3 +43,13 @@ set supply_pin_layers {met4}
 # placement
 set place_density 0.62
 set timing_driven_placement 1
+
+# clock tree: leaf buffers of ten registers, then levels of up to eight within a span that
+# doubles with each level
+set clock_tree_leaf {sky130_fd_sc_hd__clkbuf_8 10 120}
+set clock_tree_levels {
+    {sky130_fd_sc_hd__clkbuf_16 8 300}
+    {sky130_fd_sc_hd__clkbuf_16 8 600}
+    {sky130_fd_sc_hd__clkbuf_16 8 1200}
+}
+set clock_tree_root_fanout 4

@@ -98,46 +98,13 @@ proc delay_branch {net_name load_pins tag {balance_buffer sky130_fd_sc_hd__clkbu
     return [get_nets -of_objects [lindex $loads 0]]
 }
 
-# clk_smp leaves and clock gates
-# The builder balances each clock gate's clock pin against the free registers, so the registers
-# behind a large gate arrive later by the gate and its own tree. Such a gate takes its clock from
-# higher up the tree, from the buffer whose input arrives about that much earlier and lies
-# within reach. Leaves that still arrive early then get buffers ahead of their driver until they
-# lie within a band below the latest leaf. With a band of 0.45 ns the registers at ss spread by
-# 0.639 ns against the skew limit of 0.6 (run signoff-core-4), most of it the band itself; 0.35
-# still holds one step of 0.2 ns with room for the spread inside a leaf.
+# clk_smp leaves
+# Leaves that arrive early get buffers ahead of their registers until they lie within a band
+# below the latest leaf. With a band of 0.45 ns the registers at ss spread by 0.639 ns against
+# the skew limit of 0.6 (run signoff-core-4), most of it the band itself; 0.35 still holds one
+# step of 0.2 ns with room for the spread inside a leaf.
 set leaf_band 0.35
 set leaf_step 0.2
-set tap_reach 400
-
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc tree_registers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {__clkbuf_\d+$} $master]} {
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} {
-                lappend found {*}[tree_registers $output]
-            }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *sdlclkp* $master]} {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
 
 proc iterm_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -169,51 +136,6 @@ proc leaf_latencies {period} {
 }
 
 set smp_period [get_property [get_clocks clk_smp] period]
-set leaves [leaf_latencies $smp_period]
-set free_latency [expr {[tcl::mathop::+ {*}[dict values $leaves]] / [dict size $leaves]}]
-set smp_registers {}
-foreach pin [all_registers -clock clk_smp -clock_pins] {
-    dict set smp_registers [sta::sta_to_db_pin $pin] 1
-}
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set registers [tree_registers [[$inst findITerm GCLK] getNet]]
-    if {![llength $registers] || ![dict exists $smp_registers [lindex $registers 0]]} {
-        continue
-    }
-    set lag [expr {[tcl::mathop::+ {*}[lmap iterm $registers {iterm_latency $iterm $smp_period}]] / [llength $registers] - $free_latency}]
-    if {$lag < $leaf_band / 2} {
-        continue
-    }
-    set wanted [expr {[iterm_latency $clock_pin $smp_period] - $lag}]
-    set best NULL
-    set net [$clock_pin getNet]
-    while {[set driver [clock_driver $net]] ne "NULL" && [regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
-        set input [[$driver getInst] findITerm A]
-        if {[pin_distance $input $clock_pin] > $tap_reach} {
-            break
-        }
-        set best $input
-        if {[iterm_latency $input $smp_period] <= $wanted} {
-            break
-        }
-        set net [$input getNet]
-    }
-    if {$best ne "NULL"} {
-        puts [format "clock gate %s: %.3f ns late, clock taken from the net of %s" [$inst getName] $lag \
-            [[$best getInst] getName]]
-        $clock_pin disconnect
-        $clock_pin connect [$best getNet]
-        incr moved
-    }
-}
-if {$moved} {
-    estimate_parasitics -placement
-}
 
 # The band is set once from the latest leaf. Each early leaf's registers get the buffers
 # between them and their net, so that no other leaf moves with them.
@@ -330,12 +252,16 @@ foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
     }
 }
 puts "clk_adc crossing registers: [dict size $adc_crossing] on clk_adc, [dict size $smp_crossing] on clk_smp"
+# clk_adc stops short of the crossing registers where one more step would take it past 2.85 ns
+# at the slow corner, which leaves routing 0.15 ns below the specification's 3.0 ns insertion;
+# the skew at the crossing registers then stays within the balance tolerance plus that gap.
+set adc_latency_limit 2.85
 set adc_root [[clock_port_net clk_adc] getName]
 for {set round 0} {$round < $balance_limit} {incr round} {
     set smp_latency [mean_latency [get_pins [dict keys $smp_crossing]] $smp_period]
     set adc_latency [mean_latency [get_pins [dict keys $adc_crossing]] $adc_period]
     puts [format "clk_adc round %d: clk_smp %.3f ns, clk_adc %.3f ns" $round $smp_latency $adc_latency]
-    if {$smp_latency - $adc_latency <= $balance_tolerance} {
+    if {$smp_latency - $adc_latency <= $balance_tolerance || $adc_latency + $leaf_step > $adc_latency_limit} {
         break
     }
     set loads [get_pins -of_objects [get_nets $adc_root] -filter "direction == input"]

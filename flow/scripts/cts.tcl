@@ -13,27 +13,44 @@ estimate_parasitics -placement
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# planned clock structure of the level, if it has one: trunks, taps and the nets to build
+source flow/scripts/clock_tree.tcl
+
+# clock gate clones
+# A clone with six registers within 100 um loads its sdlclkp_4 with about 30 fF at tt, which
+# keeps the clock-pin slew at tt under 150 ps.
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_cluster_size 6
+set gate_cluster_span 100
+clone_clock_gates $gate_cell $gate_cluster_size $gate_cluster_span
+detailed_placement
+estimate_parasitics -placement
+
+# clk_smp: a root buffer at the pin, or the level's own plan, and a tree grown from the sinks
 set tree_nets {}
 if {[info exists clock_plan_script]} {
     source $clock_plan_script
+} else {
+    clock_root_buffer clk_smp sky130_fd_sc_hd__clkbuf_16
 }
+build_clock_tree [$block findNet clock_root_net] $clock_tree_leaf $clock_tree_levels $clock_tree_root_fanout clock_tree
+pull_towards_root [$block findNet clock_root_net] clock_tree
+detailed_placement
+estimate_parasitics -placement
 
-# local trees
-# The trees carry no non-default rule: with one, incremental global routing in the route
-# stage stopped on a gated clock net (GRT-0183).
+# other clocks
+# The builder grows these local trees. They carry no non-default rule: with one, incremental
+# global routing in the route stage stopped on a gated clock net (GRT-0183).
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 20
 set clock_cluster_diameter 60
-set tree_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none]
-# names are passed as plain text, since the list form would escape their brackets again
 if {[llength $tree_nets]} {
-    lappend tree_args -clk_nets [join $tree_nets " "]
+    # names are passed as plain text, since the list form would escape their brackets again
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none \
+        -clk_nets [join $tree_nets " "]
 }
-clock_tree_synthesis {*}$tree_args
 
 # registers on the branches of the tree
 # The builder hangs some registers on branch nets beside that branch's clock buffers, where
