@@ -19,6 +19,31 @@ $trunk_net setSigType CLOCK
 $canceller_clock_pin connect $trunk_net
 detailed_placement
 
+# twin roots
+# The root at the pin drives the top levels of the tree out along both arms, about 0.45 pF,
+# which took 0.72 ns at ss with a slow edge into the next level (run core-cts-b). Its loads are
+# shared out, two to a buffer, between clkbuf_16 roots side by side at the pin.
+set root_share 2
+set root_net [$block findNet clock_root_net]
+set root_loads [clock_sinks $root_net]
+set root_inst [$block findInst clock_root]
+set twin_index 0
+foreach group [lrange [sink_groups $root_loads $root_share 100000] 1 end] {
+    set twin [odb::dbInst_create $block [$root_inst getMaster] clock_root_[incr twin_index]]
+    lassign [$root_inst getLocation] x y
+    $twin setLocation $x [expr {$y + $twin_index * [ord::microns_to_dbu 2.72]}]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block clock_root_${twin_index}_net]
+    $twin_net setSigType CLOCK
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    [$twin findITerm A] connect [clock_port_net clk_smp]
+    [$twin findITerm X] connect $twin_net
+}
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -162,8 +187,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # clk_smp: the top's registers, and the canceller's behind its pin
 set canceller_pin [get_pins -of_objects [get_cells -filter "ref_name == exc_canceller" *] -filter "name == clk_smp"]
-set main_root clock_root_net
-set main_loads [lmap pin [get_pins -of_objects [get_nets $main_root] -filter "direction == input"] {get_full_name $pin}]
+set main_root [[clock_port_net clk_smp] getName]
+set main_loads [lmap inst [get_cells clock_root*] {get_full_name [get_pins -of_objects $inst -filter "direction == input"]}]
 set top_registers {}
 foreach pin [all_registers -clock clk_smp -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]

@@ -16,6 +16,17 @@ foreach inst [$block getInsts] {
 $canceller_clock_pin disconnect
 clock_root_buffer clk_smp sky130_fd_sc_hd__clkbuf_16
 
+# Leaf buffers of ten registers, and levels that join about ten sinks within 300 um, eight
+# within 700 um and six within 1.5 mm, so that about five buffers at the root reach the arm
+# ends in three stages (run core-cts-b).
+set clock_tree_leaf {sky130_fd_sc_hd__clkbuf_8 10 120}
+set clock_tree_levels {
+    {sky130_fd_sc_hd__clkbuf_16 10 300}
+    {sky130_fd_sc_hd__clkbuf_16 8 700}
+    {sky130_fd_sc_hd__clkbuf_16 6 1500}
+}
+set clock_tree_root_fanout 5
+
 # the builder grows the other clocks' trees, with every clone of their gates as a sink
 foreach port {clk_adc clk_stl clk_ring} {
     lappend tree_nets [[clock_port_net $port] getName]

@@ -135,16 +135,6 @@ set timing_driven_placement 0
 
 # clock trees: clk_smp trunks from the notch corner and hand balancing after the local trees
 set clock_plan_script flow/exc_core.clock_trunks.tcl
-# Leaf buffers of ten registers, and levels that join about ten sinks within 300 um, eight
-# within 700 um and six within 1.5 mm, so that about five buffers at the root reach the arm
-# ends in three stages (run core-cts-b).
-set clock_tree_leaf {sky130_fd_sc_hd__clkbuf_8 10 120}
-set clock_tree_levels {
-    {sky130_fd_sc_hd__clkbuf_16 10 300}
-    {sky130_fd_sc_hd__clkbuf_16 8 700}
-    {sky130_fd_sc_hd__clkbuf_16 6 1500}
-}
-set clock_tree_root_fanout 5
 set clock_balance_script flow/exc_core.clock_balance.tcl
 
 # routing
