@@ -229,11 +229,65 @@ Every SRAM is upright or flipped (R0, MX, MY or R180). Turned by 90 degrees, an 
 Clock structure
 ---------------
 
-clk_smp enters on the north edge of the notch next to its corner, which is also the centre of the L's bounding box and close to the centre of the clock's sinks. A root buffer beside the pin takes the port's load off the driver outside, and the tool's tree builder grows the tree from that buffer, so that its first branches run along each arm to clustered leaf buffers. Each clock gate's output gets a tree of its own. The canceller keeps its own tree behind its clock pin, which is taken off the top's tree and driven from the pin through a trunk of its own.
+clk_smp enters on the north edge of the notch next to its corner, which is also the centre of the L's bounding box and close to the centre of the clock's sinks. Both levels build its tree the same way, from the sinks up, in the tree stage of the flow.
 
-The tree is then balanced at ss. A clock gate whose registers arrive late takes its clock from a buffer higher up the tree, because the builder balances the gate's clock pin and not the registers behind it. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within a band below the latest leaf. The canceller's trunk, or else the top's root, gets buffers until the canceller's registers agree with the top's. Each SRAM's clock pin, which the builder ends on a short branch, gets buffers beside it until it lies within the band of the top's registers, since the SRAM clock pins count in clk_smp's skew. clk_adc's tree is delayed at its root until it matches clk_smp at the registers that pass data between the two clocks. clk_stl and clk_ring have local trees from their pins on the west and north edges. Right after the builder, every group of registers that it hung on a branch net, beside that branch's buffers, gets a leaf buffer of its own, because such registers see the branch's long wire and slow edge. The settings of each step are given in the implementation flow chapter.
+Every clock gate is split into clones, one beside each cluster of at most six of its registers within 100 um, and each clone drives its registers directly. A gate's registers are spread by the bit-sliced read multiplexers (a history or coefficient entry of the canceller covers about 250 x 200 um), so a single gate needed a tree of two levels below it. The clones are sdlclkp_4 cells and share the gate's clock, enable and scan enable. A clone loads its output with about 30 fF at tt, which keeps the clock-pin slew under 150 ps. Registers that no gate drives are grouped ten at a time within 120 um behind clkbuf_8 leaf buffers, so that they sit as deep in the tree as the registers behind a clone.
 
-The targets are a skew of 0.6 ns in each domain and between clk_smp and clk_adc at the registers that cross between them, and insertion delays of 3.5 ns on clk_smp and 3.0 ns on the other clocks. Insertion at ss has exceeded 3.5 ns in every run so far, with 3.884 ns on clk_smp in run signoff-core-1 and 3.833 ns in run signoff-core-7, where the skew is 0.522 ns. The far ends of the arms lie about 2.9 mm from the pin along the routing, and the canceller's own tree takes 2.4 to 3.1 ns at ss (run signoff-canceller-2), to which the top's registers are balanced. clk_adc, balanced to clk_smp, reached 3.504 ns at ss in run signoff-core-1.
+Clones, leaf buffers and the SRAM clock pins are then grouped by position, level by level, each group behind a clkbuf_16 at its centre, until the root buffer beside the pin drives few enough of them. Each buffer is then moved, from the root down, to the point of its loads' bounding box nearest to its driver, so that no path turns back at the centre of a group above it. The group sizes and spans per level are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - exc_canceller
+     - exc_core
+   * - leaf (free registers)
+     - 10 within 120 um, clkbuf_8
+     - 10 within 120 um, clkbuf_8
+   * - 1
+     - 8 within 300 um
+     - 10 within 300 um
+   * - 2
+     - 8 within 600 um
+     - 8 within 700 um
+   * - 3 and above
+     - 8 within 1.2 mm
+     - 6 within 1.5 mm
+   * - root
+     - one clkbuf_16 for up to four
+     - clkbuf_16 roots side by side at the pin, two loads each, for up to five
+
+A span is the width plus the height of a group. The top's upper levels join groups that lie up to 1.5 mm apart, so that the arm ends, about 2.9 mm from the pin along the routing, are reached in three stages of about 1 mm beside the root. The canceller's pin is taken off the top's tree and driven from the pin through a clkbuf_16 trunk of its own, and the canceller's own root buffer sits at its pin.
+
+The top's tree is then balanced at ss with placement parasitics. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within 0.35 ns below the latest leaf. The canceller's trunk, or else the buffer that feeds the top's roots, gets buffers until the canceller's registers agree with the top's within 0.12 ns. Each SRAM's clock pin gets buffers beside it until it lies within 0.175 ns below the mean of the top's registers, since the SRAM clock pins count in clk_smp's skew. clk_adc, clk_stl and clk_ring get local trees from the tool's builder. clk_adc is delayed at its root towards clk_smp at the registers that pass data between the two clocks, but no further than 2.85 ns at ss, which leaves 0.15 ns for routing below its 3.0 ns insertion limit. The settings of each step are given in the implementation flow chapter.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The targets are a skew of 0.6 ns in each domain and between clk_smp and clk_adc at the registers that cross between them, and insertion delays of 3.5 ns on clk_smp and 3.0 ns on the other clocks, measured at each clock pin midway between its early and late arrival. The budget is kept as late arrivals at ss with the 5% derate, so it holds with the derate's 0.15 ns to spare at 3.2 ns.
+
+A clkbuf_16 stage at ss takes about 0.55 ns when it drives 0.15 to 0.3 pF, the wire of about 1 mm to its loads, and 0.38 to 0.45 ns for 0.1 pF within a few hundred micrometres (runs core-cts-9 and canceller-cts-13, placement parasitics). A clone with six registers takes about 0.45 ns. The latest register of each level therefore sits behind the following stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - exc_core arm ends
+     - exc_canceller behind its pin
+   * - pin and root
+     - 0.45 ns (port, feed and root)
+     - 0.62 ns (root driving four over the block)
+   * - upper levels
+     - 1.55 ns (three stages of up to 1.5 mm)
+     - 1.12 ns (two stages)
+   * - local level and clone
+     - 0.85 ns
+     - 0.86 ns
+   * - total
+     - about 2.9 ns at placement
+     - about 2.6 ns at placement
+
+The canceller's registers at the top follow its pin, which the top's trunk reaches in about 0.7 ns, so both levels meet at about 3.0 to 3.3 ns at ss, and routing adds 0.1 to 0.2 ns. Every clk_smp sink, the SRAM clock pins included, is balanced to lie within 0.5 ns below the latest. The release figures per corner are given in the integration notes.
 
 Power
 -----

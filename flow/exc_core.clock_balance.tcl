@@ -21,7 +21,7 @@ detailed_placement
 
 # twin roots
 # The root at the pin drives the top levels of the tree out along both arms, about 0.45 pF,
-# which took 0.72 ns at ss with a slow edge into the next level (run core-cts-b). Its loads are
+# which took 0.72 ns at ss with a slow edge into the next level (run core-cts-7). Its loads are
 # shared out, two to a buffer, between clkbuf_16 roots side by side at the pin.
 set root_share 2
 set root_net [$block findNet clock_root_net]

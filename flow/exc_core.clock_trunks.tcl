@@ -18,7 +18,7 @@ clock_root_buffer clk_smp sky130_fd_sc_hd__clkbuf_16
 
 # Leaf buffers of ten registers, and levels that join about ten sinks within 300 um, eight
 # within 700 um and six within 1.5 mm, so that about five buffers at the root reach the arm
-# ends in three stages (run core-cts-b).
+# ends in three stages (run core-cts-7).
 set clock_tree_leaf {sky130_fd_sc_hd__clkbuf_8 10 120}
 set clock_tree_levels {
     {sky130_fd_sc_hd__clkbuf_16 10 300}
