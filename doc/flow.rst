@@ -35,7 +35,7 @@ Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, o
      - scan.odb, the functional SDC
      - place.odb, reports/place_setup_ss.rpt, place_hold_ff.rpt, place_electrical.rpt
    * - clock tree
-     - flow/scripts/cts.tcl, and at the top flow/exc_core.clock_trunks.tcl and flow/exc_core.clock_balance.tcl
+     - flow/scripts/cts.tcl with flow/scripts/clock_tree.tcl, and at the top flow/exc_core.clock_trunks.tcl and flow/exc_core.clock_balance.tcl
      - place.odb, the functional SDC, at the top the canceller's clock_latency.txt
      - cts.odb, clock_latency.txt, reports/cts_latency.rpt, cts_setup_ss.rpt, cts_hold_ff.rpt, cts_skew.rpt, hold_cells.txt
    * - global route
@@ -390,21 +390,28 @@ The longest chain sets the load time of a pattern, 767 shifts or 38.4 us at 20 M
 Clock trees
 -----------
 
-The clock tree stage builds the trees with the tool's builder (clkbuf_4, 8 and 16, a clkbuf_16 at each root, clusters of up to 20 sinks within 60 um, no non-default rule). The builder hangs some registers on branch nets beside that branch's clock buffers, where they see the branch's long wire and slow edge (clock-pin slew of 190 ps at tt in run signoff-canceller-2). On every clock net that drives both clock buffers and registers other than clock gates, those registers are grouped, at most 20 within 60 um of the group's first register, and each group gets a clock buffer at its centre (clkleaf_N, driving clkleaf_net_N), a clkbuf_4 for up to 6 registers, a clkbuf_8 for up to 12 and a clkbuf_16 above. A clock buffer without an output net is one of the builder's dummy loads and does not make a branch. The trees are then legalized and a level's balancing script runs. The stage reads the SDC again with clock_tree_built set, so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs slew and load, setup and hold with the settings in Repair at each stage before it legalizes again. It writes the mean latency of each clock at the level's registers at ss to build/LEVEL/clock_latency.txt, from which the top balances the canceller.
+The clock tree stage builds clk_smp's tree itself, from the sinks up, at both levels (flow/scripts/clock_tree.tcl), and leaves clk_adc, clk_stl and clk_ring to the tool's builder. The structure and its budget are given in the clocking chapter of the specification. The steps are:
 
-In the canceller, clk_smp has one tree from its pin at the block's south-east corner. Its registers' mean latency at ss was 2.43 ns with placement parasitics in runs core-cts-a to core-cts-c, and the registers lay between 2.487 and 3.102 ns on the routed and extracted database of run signoff-canceller-2. Its 68 clock gates each drive registers spread over 200 to 310 um, because the read multiplexers are sliced by bit, so every gated net keeps two levels of its own behind a gate that the builder balances against the free registers. Stronger gates, and gates clustered 16 at a time, shortened the latest path by at most 0.1 ns and were not taken (run record Canceller clock tree).
+#. Every sdlclkp gate becomes an sdlclkp_4 and is split into clones. Its registers are halved along the longer side of their bounding box until each part holds at most six registers within a span (width plus height) of 100 um. The largest part keeps the original gate, moved to the part's centre, and every other part gets a clone (GATE_clone_N, driving GATED_NET_clone_N) at its centre with the gate's clock, enable and scan enable. The canceller's 68 gates gave 718 clones in run canceller-cts-13.
+#. clk_smp's pin gets a clkbuf_16 root beside it (clock_root, driving clock_root_net). At the top, flow/exc_core.clock_trunks.tcl first takes the canceller's clock pin off clk_smp, so that it is not a sink of the tree.
+#. The registers on the root's net that no gate drives are grouped ten at a time within 120 um, each group behind a clkbuf_8 leaf buffer (clock_tree_leaf_N) at its centre.
+#. Clones, leaf buffers and macro clock pins are grouped level by level with the sizes and spans of the level's settings (clock_tree_levels in flow/exc_canceller.tcl and flow/exc_core.clock_trunks.tcl), each group behind a clkbuf_16 (clock_tree_lN_M) at its centre, until the root drives at most clock_tree_root_fanout of them.
+#. From the root down, every buffer of the tree is moved to the point of its loads' bounding box nearest to its driver. Without this, a path from the root turned back at the centre of each group above it (run core-cts-4).
+#. The tree is legalized, and the builder grows local trees on the other clocks' pins (clkbuf_4, 8 and 16, a clkbuf_16 at each root, clusters of up to 20 sinks within 60 um, no non-default rule, every gate clone a sink).
 
-At the top, clk_smp enters at the notch corner, which is the centre of the L's bounding box, so the builder's first branches from there run along each arm. flow/exc_core.clock_trunks.tcl puts a clkbuf_16 at the pin, which takes the load off the outside driver, and takes the canceller's clock pin off clk_smp before the tree is built. The builder grows trees only on that root buffer's net, on every clock gate's output and on clk_adc, clk_stl and clk_ring, which get local trees from their pins. flow/exc_core.clock_balance.tcl then does the following, each measured at ss with placement parasitics:
+The builder hangs some registers on branch nets beside that branch's clock buffers, where they see the branch's long wire and slow edge (clock-pin slew of 190 ps at tt in run signoff-canceller-2). On every clock net that drives both clock buffers and registers other than clock gates, those registers are grouped, at most 20 within 60 um of the group's first register, and each group gets a clock buffer at its centre (clkleaf_N, driving clkleaf_net_N), a clkbuf_4 for up to 6 registers, a clkbuf_8 for up to 12 and a clkbuf_16 above. A clock buffer without an output net is one of the builder's dummy loads and does not make a branch. The trees are then legalized and a level's balancing script runs. The stage reads the SDC again with clock_tree_built set, so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs slew and load, setup and hold with the settings in Repair at each stage before it legalizes again. It writes the mean latency of each clock at the level's registers at ss to build/LEVEL/clock_latency.txt, from which the top balances the canceller.
+
+At the top, flow/exc_core.clock_balance.tcl then does the following, each measured at ss with placement parasitics:
 
 #. The canceller gets a trunk of its own, a clkbuf_16 between the pin and its clock pin.
-#. A clock net whose input pins see more than 0.8 ns at ss gets a twin of its driver for the far half of its sinks (flow/scripts/clock_twin.tcl, the same split as in the ECO). The builder's level-one branch along the west arm, clknet_1_0_0_clock_root_net, reached 1.04 to 1.16 ns there and 1.24 ns after global route, against the 1 ns transition limit. Its twin was added in the ECO before, after the balance, and the registers behind it then arrived up to 1 ns early (run signoff-core-3). The 0.2 ns below the limit is room for the routes' detours.
-#. A clock gate whose registers lag the free registers by more than 0.22 ns takes its clock from higher up the tree, from the nearest buffer within 400 um whose input arrives early enough. The builder balances a gate's clock pin against the free registers, so without this the registers behind a large gate arrive later by the gate and its own tree.
+#. The root's loads are shared out two to a clkbuf_16, the roots side by side at the pin (clock_root_N). One root drove four upper buffers along both arms, 0.447 pF in 0.722 ns with a slow edge into the next level (run core-cts-7).
+#. A clock net whose input pins see more than 0.8 ns at ss gets a twin of its driver for the far half of its sinks (flow/scripts/clock_twin.tcl, the same split as in the ECO). The builder's level-one branch along the west arm reached 1.04 to 1.16 ns there and 1.24 ns after global route in release 1.0, against the 1 ns transition limit, and a twin added later in the ECO left the registers behind it up to 1 ns early (run signoff-core-3).
 #. Every leaf net whose registers arrive more than 0.35 ns before the latest leaf (0.45 ns until run signoff-core-4, whose registers spread by 0.639 ns at ss) gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
-#. The canceller's trunk, or else the top's tree at its root, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.12 ns of the mean of the top's. The tolerance is just over half of one buffer on the canceller's trunk, so the balance settles without a buffer at the root, which would delay every register of the top by about 0.38 ns.
-#. Each SRAM's clock pin gets clkbuf_4 buffers beside it, one a pass for every pin still early, until it lies within 0.175 ns (half the leaf band) below the mean of the top's registers. The builder ends the SRAM pins on short branches, 0.9 to 1.7 ns ahead of the registers at ss (run signoff-core-2), and they count in clk_smp's skew. The half-cycle read paths had 2.4 ns to spare.
-#. clk_adc gets clkbuf_4 buffers at its root until its registers at the crossing to clk_smp are within 0.12 ns of the clk_smp registers at that crossing. Each balance stops after 40 buffers.
+#. The canceller's trunk, or else the buffer in front of the top's roots, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.12 ns of the mean of the top's.
+#. Each SRAM's clock pin gets clkbuf_4 buffers beside it, one a pass for every pin still early, until it lies within 0.175 ns (half the leaf band) below the mean of the top's registers, because the SRAM clock pins count in clk_smp's skew.
+#. clk_adc gets clkbuf_4 buffers at its root until its registers at the crossing to clk_smp are within 0.12 ns of the clk_smp registers at that crossing, or until one more buffer would take it past 2.85 ns at ss, which leaves 0.15 ns for routing below the 3.0 ns insertion limit. Each balance stops after 40 buffers.
 
-The run record Clock tree of exc_core keeps the structures tried before this one (runs core-cts-a to core-cts-c). Insertion delay at ss has stayed above the specification's 3.5 ns, with 3.884 ns on clk_smp in run signoff-core-1. The far ends of the arms lie about 2.9 mm from the pin along the routing, which takes about 3 ns at ss before the leaf levels, and the canceller's registers sit behind its own tree.
+Until release 1.0 a gate whose registers lagged the free registers took its clock from higher up the builder's tree. With clones that drive their registers directly the lag is gone, and the step loaded an upper net of the new tree with 23 gates (0.361 pF, run core-cts-5), so it was removed. The structures tried before, and the stage-by-stage paths of release 1.0, are in the run records Clock tree of exc_core, Canceller clock tree and Clock trees to the insertion budget.
 
 Routing
 -------

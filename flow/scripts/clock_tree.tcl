@@ -192,3 +192,42 @@ proc pull_towards_root {net prefix} {
         pull_towards_root $output $prefix
     }
 }
+
+# mean arrival at ss of each register net of a clock, keyed by the net's name
+proc leaf_latencies {clock} {
+    set period [get_property [get_clocks $clock] period]
+    set sums {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        dict lappend sums [get_full_name [get_nets -of_objects $pin]] [expr {fmod($arrival, $period)}]
+    }
+    return [dict map {net values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Leaf nets whose registers arrive more than band ahead of the latest leaf get buffers beside
+# their driver, between the net and their registers, one for each step.
+proc pad_early_leaves {clock band step cell} {
+    set means [leaf_latencies $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set padded 0
+    dict for {net mean} $means {
+        set steps [expr {int(ceil(($latest - $band - $mean) / $step))}]
+        if {$steps <= 0} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+        set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+        for {set index 0} {$index < $steps} {incr index} {
+            insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $loads \
+                -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+                -buffer_name clock_pad_[incr ::clock_buffer_count(pad)]
+            set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+        }
+        incr padded
+    }
+    puts [format "clock %s: latest leaf %.3f ns at ss, %d leaves padded to within %.2f ns" $clock $latest $padded $band]
+}

@@ -123,8 +123,18 @@ puts "cts: $leaf_count leaf buffers for registers on clock branches"
 # them by a site or two at most.
 detailed_placement
 
+# A level without a balance of its own pads its early clk_smp leaves with clkbuf_4 cells,
+# which stay under 150 ps at tt with ten registers. Before this the canceller's registers
+# spread by 0.595 ns at ss, most of it a few leaves of one or two registers (run
+# canceller-cts-14), and bands of 0.4 and 0.35 ns left 0.42 and 0.36 ns (runs canceller-cts-15
+# and canceller-cts-16).
 if {[info exists clock_balance_script]} {
     source $clock_balance_script
+} else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    pad_early_leaves clk_smp 0.35 0.25 sky130_fd_sc_hd__clkbuf_4
+    detailed_placement
 }
 
 # Port budgets follow the tree: the constraints are read again with propagated clocks, so

@@ -1,0 +1,248 @@
+Clock trees to the insertion budget
+===================================
+
+Release 1.0 signed off both levels with the sign-off command, but clock_report failed insertion at ss: clk_smp 3.833 ns at its latest register against 3.5, and clk_adc 3.626 ns against 3.0 (signoff-core-7). This record takes the latest paths of that release apart, stage by stage, and follows the tree structures that were tried at the tree stage before the release 1.1 build.
+
+Release 1.0, stage by stage
+---------------------------
+
+The paths were read with OpenSTA on sign-off's own exports of signoff-core-7 and signoff-canceller-9 (routed, extracted, ss, late arrival with the 5% derate). Span is the width plus the height of the pins on the stage's output net, from the routed databases. clock_report takes the midpoint between early and late arrival, so its figures are about 5% lower than these.
+
+Latest clk_smp register at the top (delay_ofdm[8]_reg, 4.025 ns late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Span (um)
+     - Delay (ns)
+     - Arrival (ns)
+   * - port, driven by buf_4 (constraints)
+     -
+     - 0.109
+     - 368
+     - 0.369
+     - 0.369
+   * - clock_root
+     - clkbuf_16
+     - 0.048
+     - 196
+     - 0.454
+     - 0.822
+   * - clkbuf_0_clock_root_net
+     - clkbuf_16
+     - 0.210
+     - 1076
+     - 0.471
+     - 1.293
+   * - clkbuf_1_1_0_clock_root_net
+     - clkbuf_16
+     - 0.378
+     - 1513
+     - 0.709
+     - 2.002
+   * - clkbuf_leaf_4_clock_root_net
+     - clkbuf_16
+     - 0.046
+     - 77
+     - 0.597
+     - 2.599
+   * - u_regs.g_write[3].u_gate
+     - sdlclkp_1
+     - 0.015
+     - 32
+     - 0.401
+     - 3.000
+   * - two levels below the gate
+     - clkbuf_16
+     - 0.029, 0.021
+     - 57, 36
+     - 0.329, 0.239
+     - 3.568
+   * - two balance buffers
+     - clkbuf_16
+     - 0.015, 0.022
+     - 27, 39
+     - 0.225, 0.231
+     - 4.025
+
+Latest register inside the canceller, on its own (u_history.entry[443]_reg, 3.150 ns late from a buf_4 at its pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Span (um)
+     - Delay (ns)
+   * - pin, driven by buf_4
+     -
+     - 0.133
+     -
+     - 0.446
+   * - clkbuf_0_clk_smp
+     - clkbuf_16
+     - 0.077
+     - 261
+     - 0.529
+   * - clkbuf_1_0__f_clk_smp
+     - clkbuf_16
+     - 0.251
+     - 498
+     - 0.520
+   * - clkbuf_leaf_15_clk_smp
+     - clkbuf_16
+     - 0.034
+     - 54
+     - 0.440
+   * - delaybuf_1_clk_smp
+     - clkbuf_16
+     - 0.006
+     - 13
+     - 0.221
+   * - u_history.entry_reg[13].u_gate
+     - sdlclkp_1
+     - 0.012
+     - 20
+     - 0.346
+   * - clkbuf_0 below the gate
+     - clkbuf_16
+     - 0.053
+     - 98
+     - 0.341
+   * - clkbuf_2_2__f below the gate
+     - clkbuf_16
+     - 0.057
+     - 110
+     - 0.303
+
+Latest clk_adc register (u_rx_front.u_cic_i.comb_delay4[3]_reg, 3.808 ns late): the port and eight clkbuf_4 balance buffers take 1.951 ns, because the balance delayed clk_adc until it met clk_smp's crossing registers at 3.6 ns, and the builder's own tree then adds 0.310, 0.243 and 0.292 ns, the gate 0.351 ns and two levels below it 0.348 and 0.310 ns. clk_adc's own tree is under 1.9 ns, so its insertion follows clk_smp's.
+
+Causes
+------
+
+- At the top, the port drove the root buffer 368 um away and the canceller's trunk, 0.109 pF, and the builder's level-one branch along the arm drove nine loads over 1.5 mm (0.378 pF, 0.709 ns), whose slow edge added to the next stage.
+- Every gate in both levels had two levels of its own below it (0.5 to 0.65 ns) because its registers are spread over 100 to 300 um, and the builder balanced the free registers with delay buffers.
+- The top's registers set the latest figure (3.87 ns mean before balancing at the tree stage), and the canceller was delayed to them. clk_adc was delayed to clk_smp.
+
+Structures tried at the tree stage
+----------------------------------
+
+Every variant ran the tree stage from the placement of the release build (the tree stage script without its repair steps), and was measured with placement parasitics at ss, late arrival. The canceller's figures include the buf_4 at its pin (about 0.05 ns once a root buffer sits at the pin, about 0.46 ns without). The top was timed against release 1.0's canceller views.
+
+.. list-table:: exc_canceller, registers of clk_smp
+   :header-rows: 1
+
+   * - Run
+     - Structure
+     - Mean (ns)
+     - Latest (ns)
+   * - canceller-cts-1
+     - builder as in release 1.0 (reference)
+     - 2.929
+     - 3.087
+   * - canceller-cts-2
+     - builder with -delay_buffer_derate 0
+     - 2.929
+     - 3.087
+   * - canceller-cts-3
+     - gates as sdlclkp_4, one level of leaf buffers below each gate, builder above
+     - 3.026
+     - 3.385
+   * - canceller-cts-4
+     - 476 gate clones of up to six registers, builder above
+     - 2.885
+     - 3.130
+   * - canceller-cts-5
+     - as 4, builder clustering 10 gates within 80 um, no delay buffers
+     - 2.854
+     - 3.103
+   * - canceller-cts-6
+     - as 4, builder clustering 30 registers within 80 um and 16 gates within 100 um
+     - 2.865
+     - 3.072
+   * - canceller-cts-7
+     - 476 clones, tree from the sinks up (eight per group, span doubling from 300 um), root at the pin
+     - 2.406
+     - 2.930
+   * - canceller-cts-8
+     - as 7 with clones limited to 60 um (1,093 clones)
+     - 2.429
+     - 2.756
+   * - canceller-cts-9
+     - as 8, levels of 8 within 300 um, 4 within 500 um, 4 within 1 mm
+     - 2.507
+     - 2.876
+   * - canceller-cts-10
+     - as 8, levels of 6, 4, 3 and 3 within 200 to 1,400 um, root of three
+     - 3.077
+     - 3.317
+   * - canceller-cts-11
+     - as 8, levels of 12 within 400 um, 4 within 800 um, 3 within 1.6 mm
+     - 2.892
+     - 3.195
+   * - canceller-cts-12
+     - as 8 with each buffer pulled towards its driver
+     - 2.372
+     - 2.677
+   * - canceller-cts-13
+     - as 12 with clones limited to 100 um (718 clones), taken
+     - 2.326
+     - 2.598
+
+The builder kept three loaded levels above the gates in every variant (canceller-cts-3 to 6), and a gate that drives its own leaf buffers over its whole group is slower than the two levels it replaces: sdlclkp_4 took 0.781 ns into 0.140 pF in canceller-cts-3. Clones without a span limit left one clone with 0.119 pF and 0.715 ns (canceller-cts-7). Deeper or wider levels than those of canceller-cts-8 were slower. In canceller-cts-13 the latest path is the root (0.317 pF, 0.564 ns), two levels (0.602 and 0.515 ns), one local level (0.414 ns) and a clone (0.448 ns).
+
+.. list-table:: exc_core, clk_smp registers outside the canceller
+   :header-rows: 1
+
+   * - Run
+     - Structure
+     - Latest leaf before balancing (ns)
+     - Mean at the first balance round (ns)
+   * - core-cts-1
+     - builder as in release 1.0 (reference, the build's own tree stage)
+     - 4.080
+     - 3.869
+   * - core-cts-2
+     - 672 gate clones, builder above
+     - 4.606
+     - 4.393
+   * - core-cts-3
+     - clones, tree from the sinks up, eight per group, span doubling from 300 um, root of four
+     - 4.181
+     - 3.944
+   * - core-cts-4
+     - as 3, levels of 6, 6, 4, 3 and 3 within 250 um to 3 mm, root of three
+     - 4.156
+     - 3.931
+   * - core-cts-5
+     - buffers pulled towards their drivers, levels of 8, 8, 4 and 3 within 300 um to 2.4 mm
+     - 3.707
+     - 3.478
+   * - core-cts-6
+     - as 5 without moving late gates up the tree
+     - 3.648
+     - 3.428
+   * - core-cts-7
+     - as 6, levels of 10 within 300 um, 8 within 700 um, 6 within 1.5 mm, root of five
+     - 3.306
+     - 3.086
+   * - core-cts-8
+     - as 6, levels of 8 within 300 um, 8 within 600 um, 6 within 1.4 mm, root of six
+     - 3.322
+     - 3.092
+   * - core-cts-9
+     - as 7 with the root's loads shared two to a clkbuf_16, and clk_adc stopped at 2.85 ns, taken
+     - 3.067
+     - 2.888
+   * - core-cts-10
+     - as 9, levels of 10, 8 and 4 within 300 um to 1.2 mm, root of eight
+     - 4.133
+     - 3.937
+
+core-cts-4's latest path turned back at the centre of every group above it: a leaf 1.26 mm from the pin was reached through 3.2 mm of wire (root at 1616, 1338 um, then 483, 1183; 421, 1727; 714, 1882; 958, 2198; 1169, 2192). Pulling each buffer to the point of its loads' bounding box nearest its driver (core-cts-5) took 0.45 ns off. The balance's step that moved a late gate's clock pin up the tree then put 23 loads on one upper net (0.361 pF), so it was removed (core-cts-6). In core-cts-7 the root drove four loads, 0.447 pF, in 0.722 ns with a 0.673 ns edge. Sharing them between roots at the pin (core-cts-9) took another 0.24 ns. core-cts-10 was not examined further.
+
+In core-cts-9 the latest top register is 3.272 ns late at the tree stage: port 0.075, a balance buffer in front of the roots 0.297, root 0.549 (0.289 pF), three upper levels 0.573, 0.492 and 0.442 ns, one local level 0.381 ns and a clone 0.463 ns. The top's registers lay between 2.93 and 3.27 ns and the SRAM clock pins between 2.91 and 3.12 ns, and clk_adc ended at 2.879 ns, four balance steps short of clk_smp's crossing registers at 3.135 ns. The canceller was timed there with release 1.0's views, so its branch is settled in the release build.
