@@ -126,3 +126,68 @@ Found in layout
      - Turning u_delay_fm0 and fm1 (R90) and u_corr_hist2 (R270) by 90 degrees put their met4 pins on upright edges, where the router reaches them only with wrong-way met4. It left about 700 markers and 3 shorts there (run signoff-core-1).
      - Every SRAM is upright or flipped (R0, MX, MY or R180), with each port-0 edge facing the logic that drives it.
      - the floorplan check's macro item, which fails an SRAM turned by 90 degrees, and the next whole sign-off run of exc_core, signoff-core-2
+
+Review of the clock structure
+-----------------------------
+
+The clock trees were rebuilt for release 1.1, which changed the clocking chapter of the specification. The plan for that change was read against the requirements first (C1 to C3). The changed chapter was then read by a reviewer who had no part in it, with the requirements and the chapter only (D1 to D7). Figures marked as estimates are the reviewer's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Clones of a spread gated group with ten registers each need about 210 to 240 um of wire (49 to 54 fF at tt), and an sdlclkp_4 then gives 159 to 169 ps of clock-pin slew at tt against 150 ps.
+     - Clones hold at most six registers within a span of 100 um (about 30 fF at tt).
+     - clock-pin slew at tt in signoff-canceller-11 and signoff-core-9, and the clone loads in the run record Clock trees to the insertion budget
+   * - C2
+     - high
+     - Four levels above the gates in 1.2 ns were below what release 1.0's three levels took (1.49 ns), and with about 600 leaf pins the canceller would land at 2.7 to 3.0 ns behind the top's pin.
+     - The canceller's tree is grown from its sinks up with a root at its pin and no delay buffers, and is budgeted at about 2.6 ns behind its pin at placement.
+     - clock_report of exc_canceller at ss, routed, and its latest path stage by stage (run record Clock trees to the insertion budget)
+   * - C3
+     - medium
+     - The arm-end total used a 0.2 ns root and no derate. A loaded root takes 0.30 to 0.44 ns, and with 0.7 mm stages and the 5% derate the arm ends reach 3.58 to 3.99 ns.
+     - The budget is kept as late arrivals with the derate. The root's loads are shared two to a buffer, and the upper levels join groups up to 1.5 mm apart.
+     - clock_report of exc_core at ss on the routed database, and the stage-by-stage path of its latest register
+   * - D1
+     - high
+     - A clk_smp register that captures clk_adc data at the latest clk_smp arrival (3.5 ns routed) against clk_adc capped at 2.85 ns would see 0.7 ns of crossing skew.
+     - The crossing registers are all in exc_core beside the ADC pins (35 of each clock in release 1.0), not in the canceller, and the skew is measured at them without the derate. The cap was lowered to 2.7 ns, at the crossing registers' mean, after the tree stage's repair left the latest clk_adc register 0.14 ns above it.
+     - the crossing table of clock_report for exc_core at ss, tt and ff
+   * - D2
+     - medium
+     - With clk_adc's tree at up to 2.85 ns at ss, the ADC input hold (data may change 0.5 ns after the edge at the pin) fails by about 2.2 ns at ss without delay on adc_data.
+     - The tree stage and the routing stage repair hold at every corner, and the delay cells on adc_data follow the insertion; the lower insertion needs less delay than release 1.0.
+     - the port items of the sign-off timing check (adc_data hold at ss, tt and ff) in signoff-core-9
+   * - D3
+     - medium
+     - The canceller's latest register at the top reaches 0.7 + 0.62 + 1.12 + 0.86 = 3.30 ns at placement and 3.4 to 3.5 ns routed, if the chapter's figures are midpoints.
+     - The chapter states that its figures are late arrivals with the derate, so the midpoint is about 5% lower.
+     - clock_report of exc_core at ss (latest register, midpoint) in signoff-core-9
+   * - D4
+     - medium
+     - About 1,050 clones in the canceller add about 17,000 um2 and raise the banks' clock power from about 0.6 to 5.5 mW at tt (estimates), in neither the power nor the IR-drop budget.
+     - The clone count is taken from the tree stage (718 in the canceller), and power and IR drop are measured with the clones in place.
+     - the power and IR items of signoff-canceller-11 and signoff-core-9, and ir_share
+   * - D5
+     - medium
+     - An SRAM clock pin held 0.175 ns below the mean of the top's registers may sit 0.545 ns below the latest clk_smp sink at placement and 0.645 ns after routing.
+     - No change: the SRAM clock pins are counted in clk_smp's skew by clock_report on the routed database, and a miss there fails the check.
+     - the macro columns of clock_report for exc_core at ss, tt and ff
+   * - D6
+     - low
+     - The canceller's trunk shares only the port with the top's tree, so a path across the boundary sees the 5% derate on about 3.2 ns on each side and could fail hold by about 0.33 ns at ss.
+     - Hold across the boundary is repaired at the top against the canceller's views, and the hold cells count in the top's share.
+     - flat_timing hold at ss, tt and ff in both modes, and hold_area for exc_core
+   * - D7
+     - low
+     - Chains ordered by placement cross clones on most links in the banks, and with leaves up to 0.35 ns apart shift hold could fail by about 0.07 ns at ff.
+     - Hold is repaired in shift mode at every corner in the tree stage and after routing.
+     - shift-mode hold at ff in signoff-canceller-11 and signoff-core-9, and the scan shift simulation

@@ -409,7 +409,7 @@ At the top, flow/exc_core.clock_balance.tcl then does the following, each measur
 #. Every leaf net whose registers arrive more than 0.35 ns before the latest leaf (0.45 ns until run signoff-core-4, whose registers spread by 0.639 ns at ss) gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
 #. The canceller's trunk, or else the buffer in front of the top's roots, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.12 ns of the mean of the top's.
 #. Each SRAM's clock pin gets clkbuf_4 buffers beside it, one a pass for every pin still early, until it lies within 0.175 ns (half the leaf band) below the mean of the top's registers, because the SRAM clock pins count in clk_smp's skew.
-#. clk_adc gets clkbuf_4 buffers at its root until its registers at the crossing to clk_smp are within 0.12 ns of the clk_smp registers at that crossing, or until one more buffer would take it past 2.85 ns at ss, which leaves 0.15 ns for routing below the 3.0 ns insertion limit. Each balance stops after 40 buffers.
+#. clk_adc gets clkbuf_4 buffers at its root until its registers at the crossing to clk_smp are within 0.12 ns of the clk_smp registers at that crossing, or until one more buffer would take that mean past 2.7 ns at ss. The latest clk_adc register lay 0.14 ns above the mean after the tree stage's repair (run core-cts-11), and routing adds 0.1 to 0.2 ns, which this keeps under the 3.0 ns insertion limit. Each balance stops after 40 buffers.
 
 Until release 1.0 a gate whose registers lagged the free registers took its clock from higher up the builder's tree. With clones that drive their registers directly the lag is gone, and the step loaded an upper net of the new tree with 23 gates (0.361 pF, run core-cts-5), so it was removed. The structures tried before, and the stage-by-stage paths of release 1.0, are in the run records Clock tree of exc_core, Canceller clock tree and Clock trees to the insertion budget.
 

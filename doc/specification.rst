@@ -259,7 +259,7 @@ Clones, leaf buffers and the SRAM clock pins are then grouped by position, level
 
 A span is the width plus the height of a group. The top's upper levels join groups that lie up to 1.5 mm apart, so that the arm ends, about 2.9 mm from the pin along the routing, are reached in three stages of about 1 mm beside the root. The canceller's pin is taken off the top's tree and driven from the pin through a clkbuf_16 trunk of its own, and the canceller's own root buffer sits at its pin.
 
-The top's tree is then balanced at ss with placement parasitics. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within 0.35 ns below the latest leaf. The canceller's trunk, or else the buffer that feeds the top's roots, gets buffers until the canceller's registers agree with the top's within 0.12 ns. Each SRAM's clock pin gets buffers beside it until it lies within 0.175 ns below the mean of the top's registers, since the SRAM clock pins count in clk_smp's skew. clk_adc, clk_stl and clk_ring get local trees from the tool's builder. clk_adc is delayed at its root towards clk_smp at the registers that pass data between the two clocks, but no further than 2.85 ns at ss, which leaves 0.15 ns for routing below its 3.0 ns insertion limit. The settings of each step are given in the implementation flow chapter.
+The top's tree is then balanced at ss with placement parasitics. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within 0.35 ns below the latest leaf. The canceller's trunk, or else the buffer that feeds the top's roots, gets buffers until the canceller's registers agree with the top's within 0.12 ns. Each SRAM's clock pin gets buffers beside it until it lies within 0.175 ns below the mean of the top's registers, since the SRAM clock pins count in clk_smp's skew. clk_adc, clk_stl and clk_ring get local trees from the tool's builder. clk_adc is delayed at its root towards clk_smp at the registers that pass data between the two clocks, but its crossing registers no further than 2.7 ns at ss, which leaves room for the spread of its own tree and for routing below its 3.0 ns insertion limit. The settings of each step are given in the implementation flow chapter.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

@@ -277,10 +277,11 @@ foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
     }
 }
 puts "clk_adc crossing registers: [dict size $adc_crossing] on clk_adc, [dict size $smp_crossing] on clk_smp"
-# clk_adc stops short of the crossing registers where one more step would take it past 2.85 ns
-# at the slow corner, which leaves routing 0.15 ns below the specification's 3.0 ns insertion;
-# the skew at the crossing registers then stays within the balance tolerance plus that gap.
-set adc_latency_limit 2.85
+# clk_adc stops short of the crossing registers where one more step would take its crossing
+# registers' mean past 2.7 ns at the slow corner. Its latest register lay 0.14 ns above that
+# mean after the tree stage's repair (run core-cts-11), and routing adds 0.1 to 0.2 ns, so this
+# keeps it under the specification's 3.0 ns insertion; the crossing skew grows by the gap.
+set adc_latency_limit 2.7
 set adc_root [[clock_port_net clk_adc] getName]
 for {set round 0} {$round < $balance_limit} {incr round} {
     set smp_latency [mean_latency [get_pins [dict keys $smp_crossing]] $smp_period]

@@ -195,6 +195,8 @@ Every variant ran the tree stage from the placement of the release build (the tr
 
 The builder kept three loaded levels above the gates in every variant (canceller-cts-3 to 6), and a gate that drives its own leaf buffers over its whole group is slower than the two levels it replaces: sdlclkp_4 took 0.781 ns into 0.140 pF in canceller-cts-3. Clones without a span limit left one clone with 0.119 pF and 0.715 ns (canceller-cts-7). Deeper or wider levels than those of canceller-cts-8 were slower. In canceller-cts-13 the latest path is the root (0.317 pF, 0.564 ns), two levels (0.602 and 0.515 ns), one local level (0.414 ns) and a clone (0.448 ns).
 
+The release build's tree stage with this structure and its repair steps (canceller-cts-14) left the registers between 1.961 and 2.556 ns, a spread of 0.595 ns against the skew limit of 0.6, from a few leaves of one or two registers behind a fast leaf buffer (1.961 ns for a single sdfrtp_4). Leaf buffers of clkbuf_4 instead of clkbuf_8 changed nothing (1.979 to 2.586 ns before repair). Padding every early leaf with clkbuf_16 beside its first register displaced clones in the dense banks by up to 220 um and raised the latest register to 2.960 ns. Padding beside each leaf's driver with small buffers kept the latest at 2.598 ns and narrowed the spread to 0.417 ns with clkbuf_4 and a band of 0.4 ns (canceller-cts-15, 126 leaves) and to 0.358 ns with clkbuf_2 and 0.35 ns (canceller-cts-16, 236 leaves). clkbuf_4 with 0.35 ns was taken, because a clkbuf_2 with ten registers would exceed 150 ps at tt: with repair, that tree stage (canceller-cts-17) leaves 2.211 to 2.556 ns, a spread of 0.345 ns, setup +0.067 ns at ss and hold +0.091 ns at ff, and a mean latency of 2.294 ns for the top against release 1.0's 2.441. The release build was restarted from its tree stage with it.
+
 .. list-table:: exc_core, clk_smp registers outside the canceller
    :header-rows: 1
 
@@ -246,3 +248,5 @@ The builder kept three loaded levels above the gates in every variant (canceller
 core-cts-4's latest path turned back at the centre of every group above it: a leaf 1.26 mm from the pin was reached through 3.2 mm of wire (root at 1616, 1338 um, then 483, 1183; 421, 1727; 714, 1882; 958, 2198; 1169, 2192). Pulling each buffer to the point of its loads' bounding box nearest its driver (core-cts-5) took 0.45 ns off. The balance's step that moved a late gate's clock pin up the tree then put 23 loads on one upper net (0.361 pF), so it was removed (core-cts-6). In core-cts-7 the root drove four loads, 0.447 pF, in 0.722 ns with a 0.673 ns edge. Sharing them between roots at the pin (core-cts-9) took another 0.24 ns. core-cts-10 was not examined further.
 
 In core-cts-9 the latest top register is 3.272 ns late at the tree stage: port 0.075, a balance buffer in front of the roots 0.297, root 0.549 (0.289 pF), three upper levels 0.573, 0.492 and 0.442 ns, one local level 0.381 ns and a clone 0.463 ns. The top's registers lay between 2.93 and 3.27 ns and the SRAM clock pins between 2.91 and 3.12 ns, and clk_adc ended at 2.879 ns, four balance steps short of clk_smp's crossing registers at 3.135 ns. The canceller was timed there with release 1.0's views, so its branch is settled in the release build.
+
+With the canceller's new mean latency (2.294 ns, canceller-cts-17) and the whole tree stage with its repair steps (core-cts-11), the canceller and the top agreed at the first round (2.861 against 2.888 ns), no buffer went in front of the roots or on the canceller's trunk, and the top's registers lay between 2.76 and 3.05 ns. clk_adc ended with its crossing registers at 2.789 ns and its latest register at 2.932 ns, 0.14 ns above the balance's figure after repair. Its cap was lowered from 2.85 to 2.7 ns for that reason before the release build reached the top. Setup was +0.019 ns at ss and hold -0.034 ns at ss after the stage's last legalization, which the global route stage repairs.
