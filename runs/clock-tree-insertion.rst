@@ -250,3 +250,57 @@ core-cts-4's latest path turned back at the centre of every group above it: a le
 In core-cts-9 the latest top register is 3.272 ns late at the tree stage: port 0.075, a balance buffer in front of the roots 0.297, root 0.549 (0.289 pF), three upper levels 0.573, 0.492 and 0.442 ns, one local level 0.381 ns and a clone 0.463 ns. The top's registers lay between 2.93 and 3.27 ns and the SRAM clock pins between 2.91 and 3.12 ns, and clk_adc ended at 2.879 ns, four balance steps short of clk_smp's crossing registers at 3.135 ns. The canceller was timed there with release 1.0's views, so its branch is settled in the release build.
 
 With the canceller's new mean latency (2.294 ns, canceller-cts-17) and the whole tree stage with its repair steps (core-cts-11), the canceller and the top agreed at the first round (2.861 against 2.888 ns), no buffer went in front of the roots or on the canceller's trunk, and the top's registers lay between 2.76 and 3.05 ns. clk_adc ended with its crossing registers at 2.789 ns and its latest register at 2.932 ns, 0.14 ns above the balance's figure after repair. Its cap was lowered from 2.85 to 2.7 ns for that reason before the release build reached the top. Setup was +0.019 ns at ss and hold -0.034 ns at ss after the stage's last legalization, which the global route stage repairs.
+
+Release 1.1 build, first results
+--------------------------------
+
+A clean checkout ran the canceller's flow from RTL into an empty build folder, started at d19dabf and restarted from its tree stage at 4c946ae when the padding went in (2026-12-22 06:00 to 07:48 UTC, three ECO passes). The top's flow started at 87d5cbb at 08:25 and had reached its ECO stage at 09:51. The canceller's whole sign-off ran with ``--record`` on that build (signoff-canceller-10, 08:25 to 08:38 UTC, outside the project's folder, so the lock check was N/A):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (exc_canceller, ss unless stated)
+     - Release 1.0 (signoff-canceller-9)
+     - signoff-canceller-10
+   * - clk_smp insertion at the latest register, from its own pin (clock_report)
+     - 3.000 ns
+     - 2.562 ns
+   * - earliest register, skew
+     - 2.704 ns, 0.295 ns
+     - 2.218 ns, 0.344 ns
+   * - insertion at tt, ff
+     - 1.653, 1.086 ns
+     - 1.410, 0.925 ns
+   * - clock-pin slew at tt
+     - 134 ps
+     - 147.4 ps (limit 150)
+   * - setup func, ss / tt / ff
+     - +0.885 / +4.883 / +5.944 ns
+     - +0.893 / +4.816 / +5.903 ns
+   * - setup shift, ss / tt / ff
+     - +27.992 / +28.799 / +29.098 ns
+     - +27.500 / +28.547 / +28.937 ns
+   * - hold, ss / tt / ff (both modes)
+     - +0.503 / +0.182 / +0.077 ns
+     - +0.394 / +0.167 / +0.087 ns
+   * - cell area, placed cells
+     - 301,553 um2, 36,439
+     - 311,769 um2, 37,126 (718 gate clones)
+   * - power at tt over the workload
+     - 19.9 mW
+     - 23.5 mW (clock 9.3 mW)
+   * - static IR drop
+     - 0.015%
+     - 0.027% (limit 1%)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on electrical alone; 25 checks passed, clocks, slack, equivalence (rtl), LVS, DRC and antenna among them
+
+The electrical miss is one net pair, which the third ECO pass buffered half way along a route that went round congestion (2.164 ns before the buffer) with no pass after it to see the result::
+
+    fail slew/func/ss_100C_1v60: 14 pins over; worst _57047_/C1 2.664 ns (at most 1), _57046_/Y 2.664 ns (at most 1)
+    fail capacitance/func/ss_100C_1v60: 3 pins over; worst _57046_/Y 79.18 fF (at most 43.04), _57047_/Y 131.6 fF (at most 103.5)
+
+The canceller's second and third ECO passes each still found long nets (17 and 16 touched), where release 1.0's passes two and three found none, so the ECO needs a pass that repeats until no net is over its limit, or a stronger driver for the detoured nets. The power rose by 3.6 mW, which the review's finding D4 expected from the clones. clock-pin slew is 2.6 ps under its limit.
+
+Not yet run on this build: the top's sign-off and clock_report (the top's build was in its ECO stage), flat timing, scan shift, the four-state simulation, the views and the Liberty check. The insertion item therefore stays pending for exc_core.

@@ -59,3 +59,4 @@ signoff-core-5,exc_core,"whole sign-off in make signoff from a clean checkout of
 signoff-core-6,exc_core,"whole sign-off with --record on the databases of signoff-core-5, transition row out of the pending list: SIGNOFF PASS",28369,310575,39.3,1.060,0.0,0.040,,0,0,signoff-5.rst
 signoff-canceller-9,exc_canceller,"release 1.0: whole sign-off in make signoff at 509faec on the clean build's databases, lock checked: SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,release-1.0.rst
 signoff-core-7,exc_core,"release 1.0: whole sign-off in make signoff at 509faec on the clean build's databases, lock and record checked: SIGNOFF PASS",28369,310575,39.3,1.060,0.0,0.040,,0,0,release-1.0.rst
+signoff-canceller-10,exc_canceller,"whole sign-off with --record on a clean build of the release 1.1 trees (d19dabf, restarted from the tree stage at 4c946ae): SIGNOFF FAIL on electrical alone; clock_report PASS, insertion 2.562 ns at ss",37126,311769,66.4,0.893,0.0,0.087,,0,0,clock-tree-insertion.rst

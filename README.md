@@ -4,6 +4,8 @@ Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM
 
 Release 1.0. `make signoff` ends in SIGNOFF PASS at both levels, in func and shift at the slow, typical and fast corners (runs signoff-canceller-9 and signoff-core-7 at commit 509faec, runs/release-1.0.rst and RELEASE_NOTES.rst), on databases that make built from a clean checkout into an empty folder. The design is still not signed off as the specification defines it, because one of the project's own checks fails: clock_report finds the insertion delay at ss over its limits (clk_smp 3.833 ns at the latest register against 3.5, clk_adc 3.626 against 3.0), a floor set by the wire from the pin to the arm ends and by the canceller's own tree. That item and the cell count stand in `signoff/pending` with their figures and causes, and runs/ records the runs. The RTL is frozen (runs/rtl-freeze.rst); one simulation-only change to two canceller assertions since then has its own record there.
 
+Work after release 1.0. The flow in this repository now builds clk_smp's trees itself at both levels: every clock gate is split into sdlclkp_4 clones beside clusters of up to six registers, and a tree is grown from the sinks up with a root buffer at each pin (specification, Clock structure; runs/clock-tree-insertion.rst). On a clean build of these trees the canceller's latest register is at 2.562 ns at ss from its pin (3.000 ns in release 1.0) and its clock_report passes, but its whole sign-off fails on one net's transition after the ECO (signoff-canceller-10, `signoff/pending`). The top had not finished building with the new trees, so its insertion delay is not yet measured, and the table below is still release 1.0's, built at 509faec with the earlier trees.
+
 ![exc_core routed on the L outline: nine SRAMs upright or flipped (dark), exc_canceller at the elbow beside the notch corner, registers coloured by unit](runs/exc_core-final.png)
 
 exc_core as routed (signoff-core-7): the nine SRAMs, every one upright or flipped, and the canceller's abstract in dark blue, registers coloured by unit, other cells grey. The canceller as routed is in runs/exc_canceller-final.png and the placements in runs/exc_core-placed.png and runs/exc_canceller-placed.png.
