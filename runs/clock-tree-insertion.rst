@@ -304,3 +304,36 @@ The electrical miss is one net pair, which the third ECO pass buffered half way 
 The canceller's second and third ECO passes each still found long nets (17 and 16 touched), where release 1.0's passes two and three found none, so the ECO needs a pass that repeats until no net is over its limit, or a stronger driver for the detoured nets. The power rose by 3.6 mW, which the review's finding D4 expected from the clones. clock-pin slew is 2.6 ps under its limit.
 
 Not yet run on this build: the top's sign-off and clock_report (the top's build was in its ECO stage), flat timing, scan shift, the four-state simulation, the views and the Liberty check. The insertion item therefore stays pending for exc_core.
+
+The top's build ended at 10:34 UTC (rc 0, GDS written). Its clock arrivals were then read with OpenROAD on the top's final database and the flow's own extraction (final_spef), midway between early and late arrival as clock_report takes them, for the top's register and SRAM clock pins only. The canceller's registers behind its pin were not in this reading, and it is not the sign-off's extraction, so it stands in for clock_report only until that runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (exc_core pins, ns)
+     - ss
+     - tt
+     - ff
+     - Release 1.0 at ss (clock_report, signoff-core-7)
+   * - clk_smp
+     - 2.577 to 3.142
+     - 1.444 to 1.790
+     - 0.955 to 1.169
+     - 3.311 to 3.833
+   * - clk_adc
+     - 2.371 to 2.500
+     - 1.297 to 1.388
+     - 0.855 to 0.924
+     - 3.399 to 3.626
+   * - clk_stl
+     - 1.621 to 1.946
+     - 0.884 to 1.063
+     - 0.585 to 0.707
+     - 2.106 to 2.306
+   * - clk_ring
+     - 1.703 to 2.042
+     - 0.922 to 1.147
+     - 0.601 to 0.763
+     - 2.181 to 2.490
+
+Every clock is under its insertion limit at ss on these pins, and clk_smp's spread on them is 0.565 ns against 0.6, which leaves little room once the canceller's registers are counted. The top's sign-off, the flat clock_report with the canceller, flat timing, scan shift, the four-state simulation and the views have not run on this build.
