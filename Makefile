@@ -72,25 +72,26 @@ build/%/eco.hash: build/%/route.odb build/%/spef.done FORCE
 	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
 	    build/$*/spef/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
 
-# The ECO runs a second time on the extraction of its own result, so that its late changes
-# (twin clock drivers, antenna diodes and the routes they need) are repaired on their parasitics.
-build/%/extract_eco.hash: build/%/eco.odb FORCE
-	$(call inputs_hash,flow/scripts/extract.tcl $(session) flow/$*.tcl $<)
+# The ECO runs again on the extraction of its own result, so that its late changes (twin clock
+# drivers, antenna diodes and the routes they need) are repaired on their parasitics.
+# Later passes each work on the extraction of the pass before. A third pass caught the long
+# nets that the second pass's routing took round the canceller (three nets over 1 ns at ss after
+# two passes, run core-eco-5); a fourth checks the routes of the third's detour buffers (one
+# canceller net at 2.664 ns at ss after three passes, run signoff-canceller-10).
+ECO_PASSES := 2 3 4
+previous_eco = $(if $(filter 2,$(1)),eco,eco$(shell echo $$(($(1) - 1))))
+define eco_pass_hash
+build/%/extract_$(call previous_eco,$(1)).hash: build/%/$(call previous_eco,$(1)).odb FORCE
+	$$(call inputs_hash,flow/scripts/extract.tcl $$(session) flow/$$*.tcl $$<)
 
-build/%/eco2.hash: build/%/eco.odb build/%/spef_eco.done FORCE
-	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
-	    build/$*/spef_eco/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
+build/%/eco$(1).hash: build/%/$(call previous_eco,$(1)).odb build/%/spef_$(call previous_eco,$(1)).done FORCE
+	$$(call inputs_hash,$$(eco_scripts) $$(session) flow/$$*.tcl constraints/$$*.func.sdc $$< \
+	    build/$$*/spef_$(call previous_eco,$(1))/*.spef $$(call block_views,$$*),ECO_REPAIR=$$(ECO_REPAIR))
 
-# A third pass catches the long nets that the second pass's routing took round the canceller
-# (three nets over 1 ns at ss after two passes, run core-eco-5).
-build/%/extract_eco2.hash: build/%/eco2.odb FORCE
-	$(call inputs_hash,flow/scripts/extract.tcl $(session) flow/$*.tcl $<)
+endef
+$(foreach pass,$(ECO_PASSES),$(eval $(call eco_pass_hash,$(pass))))
 
-build/%/eco3.hash: build/%/eco2.odb build/%/spef_eco2.done FORCE
-	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
-	    build/$*/spef_eco2/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
-
-build/%/finish.hash: build/%/eco3.odb FORCE
+build/%/finish.hash: build/%/eco4.odb FORCE
 	$(call inputs_hash,flow/scripts/finish.tcl $(session) flow/$*.tcl $<)
 
 build/%/gds.hash: build/%/final.odb FORCE
@@ -126,23 +127,18 @@ build/%/spef.done: build/%/extract.hash
 	    || { tail -20 build/$*/extract.log; false; }
 	touch $@
 
-build/%/spef_eco.done: build/%/extract_eco.hash
-	LEVEL=$* THREADS=$(THREADS_$*) EXTRACT_SOURCE=eco $(OPENROAD) flow/scripts/extract.tcl > build/$*/extract_eco.log 2>&1 \
-	    || { tail -20 build/$*/extract_eco.log; false; }
-	touch $@
+define eco_pass_stage
+build/%/spef_$(call previous_eco,$(1)).done: build/%/extract_$(call previous_eco,$(1)).hash
+	LEVEL=$$* THREADS=$$(THREADS_$$*) EXTRACT_SOURCE=$(call previous_eco,$(1)) $$(OPENROAD) flow/scripts/extract.tcl \
+	    > build/$$*/extract_$(call previous_eco,$(1)).log 2>&1 || { tail -20 build/$$*/extract_$(call previous_eco,$(1)).log; false; }
+	touch $$@
 
-build/%/eco2.odb: build/%/eco2.hash
-	LEVEL=$* THREADS=$(THREADS_$*) ECO_PASS=2 $(OPENROAD) flow/scripts/eco.tcl > build/$*/eco2.log 2>&1 \
-	    || { tail -20 build/$*/eco2.log; false; }
+build/%/eco$(1).odb: build/%/eco$(1).hash
+	LEVEL=$$* THREADS=$$(THREADS_$$*) ECO_PASS=$(1) $$(OPENROAD) flow/scripts/eco.tcl > build/$$*/eco$(1).log 2>&1 \
+	    || { tail -20 build/$$*/eco$(1).log; false; }
 
-build/%/spef_eco2.done: build/%/extract_eco2.hash
-	LEVEL=$* THREADS=$(THREADS_$*) EXTRACT_SOURCE=eco2 $(OPENROAD) flow/scripts/extract.tcl > build/$*/extract_eco2.log 2>&1 \
-	    || { tail -20 build/$*/extract_eco2.log; false; }
-	touch $@
-
-build/%/eco3.odb: build/%/eco3.hash
-	LEVEL=$* THREADS=$(THREADS_$*) ECO_PASS=3 $(OPENROAD) flow/scripts/eco.tcl > build/$*/eco3.log 2>&1 \
-	    || { tail -20 build/$*/eco3.log; false; }
+endef
+$(foreach pass,$(ECO_PASSES),$(eval $(call eco_pass_stage,$(pass))))
 
 # the final database, DEF and netlist, then the GDS streamed from the DEF
 build/%/final.odb: build/%/finish.hash
@@ -179,9 +175,9 @@ build/$(BLOCK)/$(BLOCK)_ss.lib build/$(BLOCK)/$(BLOCK)_tt.lib build/$(BLOCK)/$(B
 build/$(TOP)/floorplan.hash: build/$(BLOCK)/abstract_lef.done
 
 .PRECIOUS: build/%/synth.hash build/%/floorplan.hash build/%/pdn.hash build/%/global_place.hash build/%/scan.hash \
-    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash build/%/extract_eco.hash build/%/eco2.hash build/%/extract_eco2.hash build/%/eco3.hash build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash build/%/antenna_lef.hash \
+    build/%/place.hash build/%/cts.hash build/%/global_route.hash build/%/route.hash build/%/extract.hash build/%/eco.hash $(foreach pass,$(ECO_PASSES),build/%/extract_$(call previous_eco,$(pass)).hash build/%/eco$(pass).hash) build/%/finish.hash build/%/gds.hash build/%/abstract.hash build/%/abstract_lef.hash build/%/antenna_lef.hash \
     build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb build/%/place.odb \
-    build/%/cts.odb build/%/global_route.odb build/%/route.odb build/%/spef.done build/%/eco.odb build/%/spef_eco.done build/%/eco2.odb build/%/spef_eco2.done build/%/eco3.odb build/%/final.odb build/%/final.gds build/%/abstract.done build/%/abstract_lef.done
+    build/%/cts.odb build/%/global_route.odb build/%/route.odb build/%/spef.done build/%/eco.odb $(foreach pass,$(ECO_PASSES),build/%/spef_$(call previous_eco,$(pass)).done build/%/eco$(pass).odb) build/%/final.odb build/%/final.gds build/%/abstract.done build/%/abstract_lef.done
 
 .PHONY: synth-canceller floorplan-canceller pdn-canceller global-place-canceller scan-canceller place-canceller \
     cts-canceller route-canceller final-canceller abstract-canceller

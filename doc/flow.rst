@@ -66,9 +66,13 @@ Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, o
      - flow/scripts/extract.tcl (EXTRACT_SOURCE=eco2), flow/scripts/eco.tcl (ECO_PASS=3)
      - eco2.odb, spef_eco2/, the functional SDC
      - spef_eco2/, eco3.odb, reports/eco3_drc.rpt, eco3_antenna.rpt
+   * - extraction and fourth ECO pass
+     - flow/scripts/extract.tcl (EXTRACT_SOURCE=eco3), flow/scripts/eco.tcl (ECO_PASS=4)
+     - eco3.odb, spef_eco3/, the functional SDC
+     - spef_eco3/, eco4.odb, reports/eco4_drc.rpt, eco4_antenna.rpt
    * - finish
      - flow/scripts/finish.tcl
-     - eco3.odb
+     - eco4.odb
      - final.odb, final.def, final.v, final_spef/ss.spef, tt.spef and ff.spef
    * - GDS
      - flow/scripts/gds.py (KLayout)
@@ -436,9 +440,9 @@ flow/scripts/eco.tcl reads the routed database with those parasitics and reports
 #. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
 #. Antennas. While check_antennas finds a violation, up to three rounds of diode repair and detailed routing follow (reports/eco_antenna.rpt).
 
-The ECO then runs twice more, each pass (ECO_PASS=2 and 3) on the extraction of the pass before, and the finish stage reads eco3.odb. A pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires, and its routing can take a long net that crossed a new cell round the canceller again. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. After two passes, three long nets rerouted by the second pass were over 1 ns at ss (worst 1.648 ns, run core-eco-5). With three passes the third found no net over 0.95 ns, and sign-off found none over 1 ns (worst 0.658 ns at ss, run signoff-core-7). The last pass's own changes are seen by sign-off only.
+The ECO then runs three times more, each pass (ECO_PASS=2, 3 and 4) on the extraction of the pass before, and the finish stage reads eco4.odb. A pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires, and its routing can take a long net that crossed a new cell round the canceller again. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. After two passes, three long nets rerouted by the second pass were over 1 ns at ss (worst 1.648 ns, run core-eco-5). With three passes the third found no net over 0.95 ns, and sign-off found none over 1 ns (worst 0.658 ns at ss, run signoff-core-7). On the release 1.1 canceller, whose clock gate clones leave less room, the third pass buffered a net that the second pass had left at 2.164 ns half way along its route, and the new routes left one net pair at 2.664 ns at ss, which only sign-off saw (run signoff-canceller-10). The fourth pass, from that release on, repairs on the extraction of the third pass's routes; the last pass's own changes are still seen by sign-off only.
 
-When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log, eco2.log or eco3.log) for it. Any other error stops the stage.
+When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log, eco2.log, eco3.log or eco4.log) for it. Any other error stops the stage.
 
 A level can turn the changes off with eco_repair set to 0 in its settings, and ECO_REPAIR=0 on the make command line does the same for one build. Both passes then report the extracted timing and mend overlaps only. Neither level sets eco_repair.
 

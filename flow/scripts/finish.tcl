@@ -1,5 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $build_dir/eco3.odb
+read_db $build_dir/eco4.odb
 set block [ord::get_db_block]
 
 # filler
