@@ -91,7 +91,13 @@ build/%/eco$(1).hash: build/%/$(call previous_eco,$(1)).odb build/%/spef_$(call 
 endef
 $(foreach pass,$(ECO_PASSES),$(eval $(call eco_pass_hash,$(pass))))
 
-build/%/finish.hash: build/%/eco4.odb FORCE
+# The canceller finishes from its third pass. In the congested corner under its test pins each
+# later pass rerouted into new detours: the fourth left 20 pins over the transition limit and a
+# clock pin at 218 ps (run signoff-canceller-11), or with cells legalized back beside their
+# place stopped on global routing congestion (GRT-0232, run canceller-eco-4).
+eco_last = $(if $(filter $(BLOCK),$(1)),eco3,eco4)
+.SECONDEXPANSION:
+build/%/finish.hash: build/$$*/$$(call eco_last,$$*).odb FORCE
 	$(call inputs_hash,flow/scripts/finish.tcl $(session) flow/$*.tcl $<)
 
 build/%/gds.hash: build/%/final.odb FORCE
@@ -142,7 +148,7 @@ $(foreach pass,$(ECO_PASSES),$(eval $(call eco_pass_stage,$(pass))))
 
 # the final database, DEF and netlist, then the GDS streamed from the DEF
 build/%/final.odb: build/%/finish.hash
-	LEVEL=$* THREADS=$(THREADS_$*) $(OPENROAD) flow/scripts/finish.tcl > build/$*/finish.log 2>&1 \
+	LEVEL=$* THREADS=$(THREADS_$*) ECO_LAST=$(call eco_last,$*) $(OPENROAD) flow/scripts/finish.tcl > build/$*/finish.log 2>&1 \
 	    || { tail -20 build/$*/finish.log; false; }
 
 build/%/final.gds: build/%/gds.hash

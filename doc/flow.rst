@@ -436,7 +436,7 @@ flow/scripts/eco.tcl reads the routed database with those parasitics and reports
 #. Slow clock leaves. Every clock net with a register clock pin over 140 ps at tt (the specification's limit is 150 ps) gets a twin of its driver, fed from the same net and placed at the centre of the far half of its sinks, which move to the twin. No stage is added, so the registers' latency hardly moves. On the canceller one leaf of nine registers spread over about 300 um had 160 ps (run canceller-eco-2).
 #. Long detours. Every signal net with a load over 0.95 ns at ss gets a buf_16 half way along its detailed route from the driver to that load, which drives the loads nearer to that point than to the driver. The route is read from the net's wires, split wherever a branch meets a segment, and searched for the shortest path. The top's router takes some nets round the canceller, whose abstract blocks met1 to met4, with up to 2.2 mm of wire for ends 0.7 to 1 mm apart, and repair_design buffers only along the straight line across the canceller (42 pins on eight nets over 1 ns at ss in run signoff-core-4).
 #. repair_design on the extracted parasitics, then setup repair and hold repair. These repairs buffer and size along the straight line between a net's pins, and see the nets that this stage has changed without extracted wires.
-#. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells. A new or resized cell that this puts more than 20 um from its place goes back there, and the cells within 20 um across and 8 um up or down are unlocked and legalized with it, so that they make room. With every neighbour locked, the canceller's detour buffers landed 26 to 126 um away and an upsized a221oi 300 um away, and their new routes went there and back, so each pass left longer nets than it mended (2.663 ns at ss after three passes, run canceller-eco-3). The cells that move to make room have their nets routed again like the others.
+#. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
 #. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
 #. Antennas. While check_antennas finds a violation, up to three rounds of diode repair and detailed routing follow (reports/eco_antenna.rpt).
 

@@ -278,10 +278,11 @@ foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
 }
 puts "clk_adc crossing registers: [dict size $adc_crossing] on clk_adc, [dict size $smp_crossing] on clk_smp"
 # clk_adc stops short of the crossing registers where one more step would take its crossing
-# registers' mean past 2.7 ns at the slow corner. Its latest register lay 0.14 ns above that
-# mean after the tree stage's repair (run core-cts-11), and routing adds 0.1 to 0.2 ns, so this
-# keeps it under the specification's 3.0 ns insertion; the crossing skew grows by the gap.
-set adc_latency_limit 2.7
+# registers' mean past 2.9 ns at the slow corner, which keeps its latest register under the
+# specification's 3.0 ns insertion. Routed, the crossing registers came out 0.12 to 0.17 ns
+# earlier than this stage's estimate, and a cap of 2.7 ns left the crossing skew at 0.631 ns
+# at ss (run signoff-core-8).
+set adc_latency_limit 2.9
 set adc_root [[clock_port_net clk_adc] getName]
 for {set round 0} {$round < $balance_limit} {incr round} {
     set smp_latency [mean_latency [get_pins [dict keys $smp_crossing]] $smp_period]

@@ -94,6 +94,39 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {$::env(VIEW) eq "lef"} {
     set view $build_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $view
+
+    # The bloated obstructions start at the core's west edge, and the block's own routes run in
+    # the 5.5 um margin west of it, so the top's router put met2 and met4 wires over them (an
+    # LVS fault and three m4.2 spacing markers at the canceller's west edge, run signoff-core-8).
+    # Every obstruction that spans the core is widened to the whole die.
+    set die [[ord::get_db_block] getDieArea]
+    set die_rect [format "RECT %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set half_width [expr {[ord::dbu_to_microns [$die dx]] / 2.0}]
+    set stream [open $view]
+    set text [read $stream]
+    close $stream
+    set obstructions [string first "\n  OBS" $text]
+    if {$obstructions < 0} {
+        error "$view: no obstructions"
+    }
+    set widened 0
+    set lines {}
+    foreach line [split [string range $text $obstructions end] "\n"] {
+        if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line match indent x1 y1 x2 y2]
+                && $x2 - $x1 > $half_width} {
+            set line "$indent$die_rect"
+            incr widened
+        }
+        lappend lines $line
+    }
+    if {!$widened} {
+        error "$view: no obstruction spans the core"
+    }
+    set stream [open $view w]
+    puts -nonewline $stream "[string range $text 0 [expr {$obstructions - 1}]][join $lines "\n"]"
+    close $stream
+    puts "abstract: $widened obstructions widened to the die"
 } elseif {$::env(VIEW) eq "antenna"} {
     # The abstract carries no antenna areas, so the LEF for sign-off and integration gets them
     # from the database that the timing views come from: each input's gate area over the cells

@@ -367,76 +367,11 @@ if {[dict size $touched]} {
     # access points (without it the router stopped on DRT-1231 beside the new leaf buffers).
     set_placement_padding -global -left 1 -right 1
     set_placement_padding -masters $tie_cell -left 1 -right 1
-    set wanted {}
-    dict for {name flag} $changed {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            dict set wanted $name [$inst getLocation]
-        }
-    }
     detailed_placement
-
-    # A resized or new cell with no free sites beside it was legalized up to 300 um away, and
-    # its routes then went there and back (an a221oi_4 on the canceller, 2.663 ns at ss after
-    # three passes, run canceller-eco-3). Such a cell goes back to its place, and the cells
-    # around that place may move to make room for it.
-    set far_limit [ord::microns_to_dbu 20]
-    set window_x [ord::microns_to_dbu 20]
-    set window_y [ord::microns_to_dbu 8]
-    set far {}
-    set first_distance {}
-    dict for {name location} $wanted {
-        lassign $location wanted_x wanted_y
-        lassign [[$block findInst $name] getLocation] x y
-        set distance [expr {abs($x - $wanted_x) + abs($y - $wanted_y)}]
-        if {$distance > $far_limit} {
-            lappend far $name
-            dict set first_distance $name $distance
-        }
-    }
-    if {[llength $far]} {
-        foreach name $far {
-            [$block findInst $name] setLocation {*}[dict get $wanted $name]
-        }
-        foreach inst $fixed {
-            lassign [$inst getLocation] x y
-            foreach name $far {
-                lassign [dict get $wanted $name] wanted_x wanted_y
-                if {abs($x - $wanted_x) <= $window_x && abs($y - $wanted_y) <= $window_y} {
-                    $inst setPlacementStatus PLACED
-                    break
-                }
-            }
-        }
-        detailed_placement
-        foreach name $far {
-            lassign [dict get $wanted $name] wanted_x wanted_y
-            lassign [[$block findInst $name] getLocation] x y
-            puts [format "eco: %s legalized %.1f um from its place, %.1f um after the second legalization" $name \
-                [ord::dbu_to_microns [dict get $first_distance $name]] \
-                [ord::dbu_to_microns [expr {abs($x - $wanted_x) + abs($y - $wanted_y)}]]]
-        }
-    }
     set_placement_padding -global -left 0 -right 0
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }
-
-    # cells moved to make room, and their nets
-    set made_room 0
-    foreach inst $fixed {
-        if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
-            incr made_room
-            dict set changed [$inst getName] 1
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-    puts "eco: [llength $far] cells legalized over 20 um away, $made_room cells moved to make room"
 
     # Wires of other nets that cross a new or moved cell on li1 or met1 would short to its pins
     # and rails, and the router left such shorts in place (557 after 20 passes on the canceller,

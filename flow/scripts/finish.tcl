@@ -1,5 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $build_dir/eco4.odb
+read_db $build_dir/$::env(ECO_LAST).odb
 set block [ord::get_db_block]
 
 # filler
