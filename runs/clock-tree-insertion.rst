@@ -337,3 +337,118 @@ The top's build ended at 10:34 UTC (rc 0, GDS written). Its clock arrivals were 
      - 2.181 to 2.490
 
 Every clock is under its insertion limit at ss on these pins, and clk_smp's spread on them is 0.565 ns against 0.6, which leaves little room once the canceller's registers are counted. The top's sign-off, the flat clock_report with the canceller, flat timing, scan shift, the four-state simulation and the views have not run on this build.
+
+Clean build at a913e09
+----------------------
+
+A checkout of a913e09 with an empty build folder ran ``make -j3 final-core abstract-canceller`` (15:55 UTC on 2026-12-22; it stopped at the top's floorplan, which needs the canceller's views) and then ``make signoff`` from 16:06 to 18:40 UTC. The canceller's sign-off is run signoff-canceller-11 and the top's signoff-core-8. This was the first flat clock_report with the canceller's registers on the new trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (scripts/clock_report.tcl, exc_core with the canceller)
+     - ss, earliest to latest
+     - tt
+     - ff
+     - skew ss / tt / ff
+   * - clk_smp, 6,671 registers
+     - 2.577 to 3.151
+     - 1.443 to 1.804
+     - 0.960 to 1.181
+     - 0.573 / 0.360 / 0.222
+   * - clk_smp, nine SRAM clock pins
+     - 2.618 to 3.011
+     - 1.462 to 1.704
+     - 0.972 to 1.123
+     - within the registers' range
+   * - clk_adc, 687 registers
+     - 2.367 to 2.486
+     - 1.298 to 1.383
+     - 0.857 to 0.922
+     - 0.119 / 0.085 / 0.066
+   * - clk_stl, 1,053 registers
+     - 1.620 to 1.943
+     - 0.885 to 1.065
+     - 0.588 to 0.709
+     - 0.323 / 0.180 / 0.122
+   * - clk_ring, 189 registers
+     - 1.711 to 2.114
+     - 0.940 to 1.193
+     - 0.613 to 0.793
+     - 0.402 / 0.253 / 0.180
+   * - exc_canceller alone, 3,603 registers from its pin
+     - 2.220 to 2.564
+     - 1.225 to 1.411
+     - 0.807 to 0.926
+     - 0.343 / 0.186 / 0.119
+
+Every clock is within its insertion limit at ss (release 1.0: clk_smp 3.833 ns, clk_adc 3.626 ns), and every domain within 0.6 ns of skew. clock_report failed on the crossing alone::
+
+    clk_smp and clk_adc at the crossing registers
+    corner          smp   adc smp min smp max adc min adc max   skew
+    ss_100C_1v60     35    35   2.805   3.046   2.415   2.461  0.631  skew over 0.6
+
+The balance had stopped clk_adc at its cap of 2.7 ns (tree stage: crossing registers at 2.582 ns against clk_smp's 2.905 ns), and the routed crossing registers came out 0.12 to 0.17 ns earlier than that estimate. The cap is now 2.9 ns, the clk_adc figure of the insertion budget, which leaves one more step of the balance under the specification's 3.0 ns.
+
+Timing passed at both levels and flat. Func setup at ss / tt / ff: canceller +0.893 / +4.765 / +5.903 ns, top +0.886 / +2.852 / +3.592 ns, flat +0.886 / +2.852 / +3.592 ns. Hold, both modes: canceller +0.394 / +0.167 / +0.089 ns, top +0.216 / +0.079 / +0.048 ns, flat +0.216 / +0.062 / +0.022 ns. Shift setup at ss: canceller +27.502 ns, top +20.008 ns. Hold-repair cells 0.122% of the canceller's area and 0.454% of the top's at every corner. IR drop 0.027% and 0.046% (0.073% together). Scan shift (8 and 16 chains) and the four-state simulation passed. Power 95.5 mW at tt over the workload, 23.5 mW of it in the canceller.
+
+The sign-off verdicts were both SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Tool's line
+   * - exc_canceller, clocks
+     - ``fail slew/func/tt_025C_1v80: 218.27 ps (at most 150), u_history.entry[553]_reg/CLK; 4 of 3603 pins over``
+   * - exc_canceller, electrical (pending row)
+     - ``fail slew/func/ss_100C_1v60: 20 pins over; worst u_history.entry[553]_reg/RESET_B 1.493 ns (at most 1)``
+   * - exc_core, lvs
+     - ``fail macro/exc_canceller: 1 faults at the macro's edge: a wire touches its inner met2 at (862.27, 2003.21)``
+   * - exc_core, drc
+     - ``fail rule/m4.2: 3 of 'm4.2 : min. m4 spacing : 0.3um' at (860.88, 1997.50) in exc_core, (860.89, 1965.54) in exc_core, (860.88, 1933.58) in exc_core``
+   * - exc_core, electrical
+     - ``fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_corr.u_corr_hist0.u_macro/dout0[28] 51.97 fF (at most 27.56)``
+   * - exc_core, levels and record
+     - the canceller's verdict, and power and endpoint counts that differ from release 1.0's record
+
+Causes
+~~~~~~
+
+The canceller's ECO did not converge in the dense corner under its test pins. Each pass buffered the nets over 0.95 ns at ss, and the routes of the new cells and of the nets rerouted round them made new long nets (canceller-eco-3). Reading the databases showed why: with every other cell locked, the legalizer had put the detour buffers 26 to 126 um from the points chosen on their routes, and an a221oi that repair upsized 300 um from its driver and load, so their new routes ran there and back. A change that put such cells back and let their neighbours make room (commit 13aab72, canceller-eco-4) brought them within 1 to 11 um, but the reroutes of the moved neighbours still made new long nets, and its fourth pass stopped on the global router::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO pass (nets over 0.95 ns at ss that the pass found, worst)
+     - 1
+     - 2
+     - 3
+     - 4
+     - after the last pass
+   * - canceller-eco-3 (a913e09, cells locked around legalization)
+     - 4, 1.966 ns
+     - 4, 1.779 ns
+     - 2, 2.164 ns
+     - 5, 2.663 ns
+     - 20 pins over 1 ns, worst 1.493 ns; clock pin 218 ps at tt (signoff-canceller-11)
+   * - canceller-eco-4 (13aab72, far cells put back)
+     - 4, 1.966 ns
+     - 2, 1.010 ns
+     - 3, 1.208 ns
+     - 7, 2.219 ns
+     - stopped by GRT-0232 in pass 4
+   * - signoff-canceller-10 (three passes, cells locked)
+     - 4
+     - 4
+     - 2
+     -
+     - one net pair at 2.664 ns, clocks passed
+
+The canceller therefore finishes from its third pass again (commit 86d98d9), which left one net pair over the limit and no clock pin over it in signoff-canceller-10, and the legalization change was taken out. The top's ECO converged (its fourth pass found no net over 0.95 ns).
+
+The LVS fault and the three m4.2 markers lie 2 to 3.5 um inside the canceller's west edge. The abstract LEF's obstructions began at the core's west edge (x = 5.52 um in the block), while the block's own routes use the margin west of it, so the top's router placed met2 and met4 wires over them. The LEF's obstructions now cover the whole die.
+
+The SRAM read data net u_corr.read_data0[28] runs from the SRAM's pin at (518, 442) to a buf_2 that repair placed at (601, 458), with 49 fF of wire. The ECO's repair_design did not buffer it. This miss is not fixed yet.

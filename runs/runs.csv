@@ -60,3 +60,7 @@ signoff-core-6,exc_core,"whole sign-off with --record on the databases of signof
 signoff-canceller-9,exc_canceller,"release 1.0: whole sign-off in make signoff at 509faec on the clean build's databases, lock checked: SIGNOFF PASS",36439,301553,64.3,0.885,0.0,0.077,,0,0,release-1.0.rst
 signoff-core-7,exc_core,"release 1.0: whole sign-off in make signoff at 509faec on the clean build's databases, lock and record checked: SIGNOFF PASS",28369,310575,39.3,1.060,0.0,0.040,,0,0,release-1.0.rst
 signoff-canceller-10,exc_canceller,"whole sign-off with --record on a clean build of the release 1.1 trees (d19dabf, restarted from the tree stage at 4c946ae): SIGNOFF FAIL on electrical alone; clock_report PASS, insertion 2.562 ns at ss",37126,311769,66.4,0.893,0.0,0.087,,0,0,clock-tree-insertion.rst
+canceller-eco-3,exc_canceller,"ECO in four passes at a913e09, cells locked around legalization: each pass found new long nets (4, 4, 2, 5)",37149,311982,66.4,0.893,0.0,0.089,,0,0,clock-tree-insertion.rst
+canceller-eco-4,exc_canceller,"ECO at 13aab72 with far-legalized cells put back: passes found 4, 2, 3 and 7 long nets; pass 4 stopped on GRT-0232",,,,0.840,0.0,0.074,,GRT-0232,,clock-tree-insertion.rst
+signoff-canceller-11,exc_canceller,"whole sign-off in make signoff on the clean build at a913e09: SIGNOFF FAIL on clocks (clock pin 218 ps at tt) and electrical (20 pins over 1 ns at ss); clock_report PASS",37149,311982,66.4,0.893,0.0,0.089,,0,0,clock-tree-insertion.rst
+signoff-core-8,exc_core,"whole sign-off in make signoff on the clean build at a913e09: SIGNOFF FAIL on drc and lvs at the canceller's west edge, one SRAM pin's capacitance, levels and record; clock_report FAIL on crossing skew 0.631 ns at ss, insertion within limits",28548,315486,39.4,0.886,0.0,0.048,,0,3,clock-tree-insertion.rst
