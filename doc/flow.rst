@@ -66,13 +66,13 @@ Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, o
      - flow/scripts/extract.tcl (EXTRACT_SOURCE=eco2), flow/scripts/eco.tcl (ECO_PASS=3)
      - eco2.odb, spef_eco2/, the functional SDC
      - spef_eco2/, eco3.odb, reports/eco3_drc.rpt, eco3_antenna.rpt
-   * - extraction and fourth ECO pass
+   * - extraction and fourth ECO pass (exc_core only)
      - flow/scripts/extract.tcl (EXTRACT_SOURCE=eco3), flow/scripts/eco.tcl (ECO_PASS=4)
      - eco3.odb, spef_eco3/, the functional SDC
      - spef_eco3/, eco4.odb, reports/eco4_drc.rpt, eco4_antenna.rpt
    * - finish
      - flow/scripts/finish.tcl
-     - eco4.odb
+     - eco4.odb at the top, eco3.odb in the canceller
      - final.odb, final.def, final.v, final_spef/ss.spef, tt.spef and ff.spef
    * - GDS
      - flow/scripts/gds.py (KLayout)
@@ -440,7 +440,7 @@ flow/scripts/eco.tcl reads the routed database with those parasitics and reports
 #. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
 #. Antennas. While check_antennas finds a violation, up to three rounds of diode repair and detailed routing follow (reports/eco_antenna.rpt).
 
-The ECO then runs three times more, each pass (ECO_PASS=2, 3 and 4) on the extraction of the pass before, and the finish stage reads eco4.odb. A pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires, and its routing can take a long net that crossed a new cell round the canceller again. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. After two passes, three long nets rerouted by the second pass were over 1 ns at ss (worst 1.648 ns, run core-eco-5). With three passes the third found no net over 0.95 ns, and sign-off found none over 1 ns (worst 0.658 ns at ss, run signoff-core-7). On the release 1.1 canceller, whose clock gate clones leave less room, the third pass buffered a net that the second pass had left at 2.164 ns half way along its route, and the new routes left one net pair at 2.664 ns at ss, which only sign-off saw (run signoff-canceller-10). The fourth pass, from that release on, repairs on the extraction of the third pass's routes; the last pass's own changes are still seen by sign-off only.
+The ECO then runs again, each pass (ECO_PASS=2, 3 and at the top 4) on the extraction of the pass before. A pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires, and its routing can take a long net that crossed a new cell round the canceller again. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. After two passes, three long nets rerouted by the second pass were over 1 ns at ss (worst 1.648 ns, run core-eco-5). With three passes the third found no net over 0.95 ns, and sign-off found none over 1 ns (worst 0.658 ns at ss, run signoff-core-7). On the release 1.1 canceller, whose clock gate clones leave less room, the third pass buffered a net that the second pass had left at 2.164 ns half way along its route, and the new routes left one net pair at 2.664 ns at ss, which only sign-off saw (run signoff-canceller-10). At the top a fourth pass repairs on the extraction of the third pass's routes, and the finish stage reads eco4.odb there. The canceller finishes from eco3.odb, because in the dense corner under its test pins each later pass rerouted into new long nets: a fourth pass left 20 pins over 1 ns and one clock pin at 218 ps at tt (runs canceller-eco-3 and signoff-canceller-11). The last pass's own changes are seen by sign-off only.
 
 When the detailed router stops on a pin without an access point (DRT-1231) or leaves a net broken (DRT-0206), that net loses its wires too and the route runs again, up to eight times. The router prints a broken net's name outside the logger, so the stage also reads its own log (build/LEVEL/eco.log, eco2.log, eco3.log or eco4.log) for it. Any other error stops the stage.
 
@@ -478,7 +478,7 @@ flow/scripts/abstract.tcl writes the canceller's views, one kind a session, chos
      - exc_canceller_ss.lib, _tt.lib, _ff.lib
      - the top's flow and sign-off, the converter timing
 
-The LEF is written from the power grid stage, since the canceller's pins, outline, supply straps and whole-layer obstructions are settled there, so the top can floorplan before the canceller is routed.
+The LEF is written from the power grid stage, since the canceller's pins, outline, supply straps and whole-layer obstructions are settled there, so the top can floorplan before the canceller is routed. write_abstract_lef starts its obstructions at the core's west edge, while the block's routes also use the 5.5 um margin west of it, so every obstruction that spans the core is widened to the whole die. Without this the top's router put met2 and met4 wires over the canceller's own (an LVS fault and three m4.2 markers, run signoff-core-8).
 
 The antenna LEF is that abstract with the antenna areas of the block's pins, which write_abstract_lef leaves out. Each input gets the gate areas of the cell inputs on its net inside the block, and each output the diffusion area of its driver, as the kit's cell LEF gives them. A pin that reaches no cell is listed and left without an area, and a pin that reaches cells without an area stops the session.
 
