@@ -452,3 +452,76 @@ The canceller therefore finishes from its third pass again (commit 86d98d9), whi
 The LVS fault and the three m4.2 markers lie 2 to 3.5 um inside the canceller's west edge. The abstract LEF's obstructions began at the core's west edge (x = 5.52 um in the block), while the block's own routes use the margin west of it, so the top's router placed met2 and met4 wires over them. The LEF's obstructions now cover the whole die.
 
 The SRAM read data net u_corr.read_data0[28] runs from the SRAM's pin at (518, 442) to a buf_2 that repair placed at (601, 458), with 49 fF of wire. The ECO's repair_design did not buffer it. This miss is not fixed yet.
+
+Build at 86d98d9
+----------------
+
+The build folder of the run above was copied, and a checkout of 86d98d9 ran ``make signoff`` and ``make views`` in it from 18:57 to 20:21 UTC. make kept the canceller's stages up to its third ECO pass, whose inputs had not changed, and redid its finish stage and views and the whole top from its floorplan (the canceller's LEF had changed). The canceller is the same layout as in signoff-canceller-10: its whole sign-off, run first with ``--record`` (signoff-canceller-12) and again in ``make signoff`` (signoff-canceller-13), gave SIGNOFF OPEN, with the one net pair at 2.664 ns as the only miss. The top's sign-off (signoff-core-9) passed DRC, LVS and electrical this time, and failed only on record (power 95.4 mW against 89.8 mW recorded, and more timed endpoints) with levels open behind the canceller. Flat timing, scan shift, the four-state simulation, hold_area, ir_share, the views and the Liberty check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-core-8 (a913e09)
+     - signoff-core-9 (86d98d9)
+   * - clk_smp at ss, earliest to latest register (clock_report)
+     - 2.577 to 3.151 ns, skew 0.573 ns
+     - 2.277 to 3.196 ns, skew 0.919 ns
+   * - clk_smp skew at tt, ff
+     - 0.360, 0.222 ns
+     - 0.539, 0.333 ns
+   * - clk_adc at ss
+     - 2.367 to 2.486 ns
+     - 2.627 to 2.760 ns
+   * - crossing skew at ss / tt / ff
+     - 0.631 / 0.355 / 0.221 ns
+     - 0.295 / 0.119 / 0.073 ns
+   * - clk_stl, clk_ring latest at ss
+     - 1.943, 2.114 ns
+     - 1.963, 2.021 ns
+   * - setup func ss / tt / ff (top)
+     - +0.886 / +2.852 / +3.592 ns
+     - +1.134 / +3.081 / +3.809 ns
+   * - hold func ss / tt / ff (top)
+     - +0.216 / +0.079 / +0.048 ns
+     - +0.139 / +0.081 / +0.026 ns
+   * - flat func setup, hold at ss / tt / ff
+     - +0.886 / +2.852 / +3.592, +0.216 / +0.062 / +0.022 ns
+     - +0.893 / +3.081 / +3.809, +0.139 / +0.091 / +0.026 ns
+   * - shift setup at ss, hold ss / tt / ff (top)
+     - +20.008, +0.216 / +0.079 / +0.048 ns
+     - +20.320, +0.205 / +0.081 / +0.026 ns
+   * - hold-repair cells (top)
+     - 0.454%
+     - 0.567%
+   * - DRC, LVS, electrical (top)
+     - 3 m4.2 markers, 1 fault, 1 SRAM pin
+     - pass, pass, pass
+
+The raised clk_adc cap closed the crossing skew, and the wider obstructions the LVS and DRC misses. The SRAM read data net came out short this time, so that miss went away with the new placement rather than by a fix. clk_smp's spread, however, grew to 0.919 ns. 1,337 of the 6,680 clk_smp registers lie under 2.55 ns at ss, the earliest in u_stl_fifo and u_corr.u_pps near the west edge. Their clock path has the same cells in both builds (clock_root, clock_tree_l4_1, l3_2, l2_4, l1_8, leaf_21), but the root's net, from the root at (1615.5, 1338.2) to clock_tree_l4_1 at (793.5, 835.0), was extracted at 0.487 pF in the first build and 0.190 pF in the second. The tree stage balanced the leaves on placement estimates, and the first build's long route on that one net happened to match them. The balance therefore rests on the routing of the longest upper nets, which the tree stage does not see. It has to be judged and corrected after global routing, or those nets given fixed routes, before the top can meet 0.6 ns at ss reliably. This is not done yet.
+
+ECO attempts on the canceller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more changes to the ECO's legalization were tried on copies of the canceller's routed database, through the ECO passes only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO pass (nets over 0.95 ns at ss that the pass found, worst)
+     - 1
+     - 2
+     - 3
+     - 4
+   * - canceller-eco-5: a resized cell legalized over 20 um away keeps its old size and place
+     - 4, 1.966 ns
+     - 2, 1.780 ns
+     - 1, 1.960 ns
+     - 1, 2.670 ns
+   * - canceller-eco-6: the same, and a new cell legalized over 20 um away goes back, its neighbours making room
+     - 4, 1.966 ns
+     - 1, 1.072 ns
+     - 1, 0.988 ns
+     - see below
+
+In canceller-eco-5 the a221oi pair no longer appeared, but each detour buffer for one net (_21214_) was legalized far from its place, and the next pass buffered the detour that this made. canceller-eco-6 converged over its first three passes. Neither has been through a finish stage or sign-off, and neither is in the flow yet.

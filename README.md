@@ -4,7 +4,7 @@ Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM
 
 Release 1.0. `make signoff` ends in SIGNOFF PASS at both levels, in func and shift at the slow, typical and fast corners (runs signoff-canceller-9 and signoff-core-7 at commit 509faec, runs/release-1.0.rst and RELEASE_NOTES.rst), on databases that make built from a clean checkout into an empty folder. The design is still not signed off as the specification defines it, because one of the project's own checks fails: clock_report finds the insertion delay at ss over its limits (clk_smp 3.833 ns at the latest register against 3.5, clk_adc 3.626 against 3.0), a floor set by the wire from the pin to the arm ends and by the canceller's own tree. That item and the cell count stand in `signoff/pending` with their figures and causes, and runs/ records the runs. The RTL is frozen (runs/rtl-freeze.rst); one simulation-only change to two canceller assertions since then has its own record there.
 
-Work after release 1.0. The flow in this repository now builds clk_smp's trees itself at both levels: every clock gate is split into sdlclkp_4 clones beside clusters of up to six registers, and a tree is grown from the sinks up with a root buffer at each pin (specification, Clock structure; runs/clock-tree-insertion.rst). On a clean build of these trees the canceller's latest register is at 2.562 ns at ss from its pin (3.000 ns in release 1.0) and its clock_report passes, but its whole sign-off fails on one net's transition after the ECO (signoff-canceller-10, `signoff/pending`). The top had not finished building with the new trees, so its insertion delay is not yet measured, and the table below is still release 1.0's, built at 509faec with the earlier trees.
+Work after release 1.0. The flow now builds clk_smp's trees itself at both levels: every clock gate is split into sdlclkp_4 clones beside clusters of up to six registers, and a tree is grown from the sinks up with a root buffer at each pin (specification, Clock structure). On the latest build (commit 86d98d9, runs signoff-canceller-13 and signoff-core-9, runs/clock-tree-insertion.rst) every clock is within its insertion limit at ss: clk_smp's latest register is at 3.196 ns (release 1.0: 3.833) and clk_adc's at 2.760 ns (3.626), and the canceller's at 2.562 ns behind its own pin. The top's sign-off passes every layout and timing check there, but the block is not signed off: the project's clock_report finds clk_smp's skew at 0.919 ns at ss, because one upper clock net routed shorter than the tree stage's estimate, and the canceller keeps one net pair over the transition limit after its ECO (`signoff/pending`). These builds are not a release, and the table below is still release 1.0's, built at 509faec with the earlier trees.
 
 ![exc_core routed on the L outline: nine SRAMs upright or flipped (dark), exc_canceller at the elbow beside the notch corner, registers coloured by unit](runs/exc_core-final.png)
 
@@ -48,7 +48,7 @@ Figures come from the release run at commit 509faec (release 1.0), the whole run
 
 Closed in this round, with the record in runs/signoff-5.rst: transition at ss on the long nets that the router took round the canceller (the ECO buffers a net over 0.95 ns half way along its route, in three passes on the extraction of the pass before; worst pin now 0.658 ns), and clk_smp skew at ss (0.522 ns, with the top's leaf band narrowed from 0.45 to 0.35 ns). Earlier rounds closed hold at every corner in both modes, the taps, flat timing, the canceller's electrical and clock items, both levels' antennas and congestion, the SRAM clock balance, the level check and the Liberty check (runs/signoff-3.rst, runs/signoff-4.rst).
 
-Open, in `signoff/pending`: insertion delay at ss above the limits on clk_smp (3.833 ns) and clk_adc (3.626 ns), whose floor is set by about 2.9 mm of trunk to the arm ends and the canceller's own tree of about 3 ns behind its pin, after the tree structures that runs/core-clock-tree.rst and runs/canceller-clock-tree.rst record; and the cell count, about 40% above the estimate because of the delay mapping that the clock needs.
+Open, in `signoff/pending`: clk_smp skew at ss at the top on the new trees (0.919 ns, with insertion now within its limits), one net pair over the transition limit in the canceller after its ECO, and the cell count, about 40% above the estimate because of the delay mapping that the clock needs. Release 1.0's insertion figures (clk_smp 3.833 ns, clk_adc 3.626 ns at ss) apply to that release's databases.
 
 ## Layout of the repository
 
