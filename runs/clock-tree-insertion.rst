@@ -522,6 +522,6 @@ Two more changes to the ECO's legalization were tried on copies of the canceller
      - 4, 1.966 ns
      - 1, 1.072 ns
      - 1, 0.988 ns
-     - see below
+     - 1, 1.427 ns
 
-In canceller-eco-5 the a221oi pair no longer appeared, but each detour buffer for one net (_21214_) was legalized far from its place, and the next pass buffered the detour that this made. canceller-eco-6 converged over its first three passes. Neither has been through a finish stage or sign-off, and neither is in the flow yet.
+In canceller-eco-5 the a221oi pair no longer appeared, but each detour buffer for one net (_21214_) was legalized far from its place, and the next pass buffered the detour that this made. canceller-eco-6 narrowed the misses to one net (_20619_), but its fourth pass found that net at 1.427 ns behind the third pass's own detour buffer, so it did not converge either. Neither change has been through a finish stage or sign-off, and neither is in the flow. In every attempt the last long nets are ones that the ECO itself rerouted in the corner under the test pins, so the next attempt is at the placement: more free sites in that corner before routing, rather than more ECO passes.

@@ -65,7 +65,7 @@ canceller-eco-4,exc_canceller,"ECO at 13aab72 with far-legalized cells put back:
 signoff-canceller-11,exc_canceller,"whole sign-off in make signoff on the clean build at a913e09: SIGNOFF FAIL on clocks (clock pin 218 ps at tt) and electrical (20 pins over 1 ns at ss); clock_report PASS",37149,311982,66.4,0.893,0.0,0.089,,0,0,clock-tree-insertion.rst
 signoff-core-8,exc_core,"whole sign-off in make signoff on the clean build at a913e09: SIGNOFF FAIL on drc and lvs at the canceller's west edge, one SRAM pin's capacitance, levels and record; clock_report FAIL on crossing skew 0.631 ns at ss, insertion within limits",28548,315486,39.4,0.886,0.0,0.048,,0,3,clock-tree-insertion.rst
 canceller-eco-5,exc_canceller,"ECO passes on a copy of the routed database, far-legalized resized cells kept at their old size: 4, 2, 1, 1 long nets, one net chased by its detour buffers",,,,,,,,0,,clock-tree-insertion.rst
-canceller-eco-6,exc_canceller,"ECO passes on a copy, resized cells kept and new cells put back with neighbours making room: 4, 1, 1 long nets over three passes",,,,,,,,0,,clock-tree-insertion.rst
+canceller-eco-6,exc_canceller,"ECO passes on a copy, resized cells kept and new cells put back with neighbours making room: 4, 1, 1, 1 long nets, the last at 1.427 ns",,,,,,,,0,,clock-tree-insertion.rst
 signoff-canceller-12,exc_canceller,"whole sign-off with --record at 86d98d9 (canceller finished from its third ECO pass): SIGNOFF OPEN on electrical alone",37126,311769,66.4,0.893,0.0,0.087,,0,0,clock-tree-insertion.rst
 signoff-canceller-13,exc_canceller,"whole sign-off in make signoff at 86d98d9 on the same databases: SIGNOFF OPEN on electrical alone; clock_report PASS",37126,311769,66.4,0.893,0.0,0.087,,0,0,clock-tree-insertion.rst
 signoff-core-9,exc_core,"whole sign-off in make signoff at 86d98d9: SIGNOFF FAIL on record alone, levels open; DRC, LVS, electrical pass; clock_report FAIL on clk_smp skew 0.919 ns at ss, insertion within limits",28575,315730,39.4,1.134,0.0,0.026,,0,0,clock-tree-insertion.rst
