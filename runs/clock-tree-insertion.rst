@@ -498,7 +498,38 @@ The build folder of the run above was copied, and a checkout of 86d98d9 ran ``ma
      - 3 m4.2 markers, 1 fault, 1 SRAM pin
      - pass, pass, pass
 
-The raised clk_adc cap closed the crossing skew, and the wider obstructions the LVS and DRC misses. The SRAM read data net came out short this time, so that miss went away with the new placement rather than by a fix. clk_smp's spread, however, grew to 0.919 ns. 1,337 of the 6,680 clk_smp registers lie under 2.55 ns at ss, the earliest in u_stl_fifo and u_corr.u_pps near the west edge. Their clock path has the same cells in both builds (clock_root, clock_tree_l4_1, l3_2, l2_4, l1_8, leaf_21), but the root's net, from the root at (1615.5, 1338.2) to clock_tree_l4_1 at (793.5, 835.0), was extracted at 0.487 pF in the first build and 0.190 pF in the second. The tree stage balanced the leaves on placement estimates, and the first build's long route on that one net happened to match them. The balance therefore rests on the routing of the longest upper nets, which the tree stage does not see. It has to be judged and corrected after global routing, or those nets given fixed routes, before the top can meet 0.6 ns at ss reliably. This is not done yet.
+The raised clk_adc cap closed the crossing skew, and the wider obstructions the LVS and DRC misses. The SRAM read data net came out short this time, so that miss went away with the new placement rather than by a fix. clk_smp's spread, however, grew to 0.919 ns. 1,337 of the 6,680 clk_smp registers lie under 2.55 ns at ss, the earliest in u_stl_fifo and u_corr.u_pps near the west edge. Their clock path has the same cells in both builds (clock_root, clock_tree_l4_1, l3_2, l2_4, l1_8, leaf_21), but the root's net, from the root at (1615.5, 1338.2) to clock_tree_l4_1 at (793.5, 835.0), was extracted at 0.487 pF in the first build and 0.190 pF in the second. The tree stage balanced the leaves on placement estimates, and the first build's long route on that one net happened to match them. The balance therefore rests on the routing of the longest upper nets, which the tree stage does not see. The estimates were read again on that build's tree-stage and global-route databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire capacitance (pF)
+     - tree stage (placement estimate)
+     - global route estimate
+     - extracted, signoff-core-9
+     - extracted, signoff-core-8
+   * - clock_root_net
+     - 0.272
+     - 0.276
+     - 0.190
+     - 0.487
+   * - clock_tree_l4_1_net
+     - 0.121
+     - 0.125
+     - 0.062
+     - 0.062
+   * - clock_tree_l3_2_net
+     - 0.146
+     - 0.152
+     - 0.092
+     - 0.092
+   * - clock_tree_l2_4_net
+     - 0.124
+     - 0.129
+     - 0.081
+     - 0.082
+
+Both estimates put 40 to 95% more capacitance on the long upper clock nets than extraction finds, and the west branch has the longest of them, so the balance padded the rest of the tree to meet a west branch that is in fact 0.3 to 0.4 ns faster. In the first build the router's detour on the root net made up for it by chance. The clock wires' resistance and capacitance per unit length in the tree stage's estimate must therefore be set from what extraction gives on met3 and met4 clock routes, and the balance judged again at global route, before the top can meet 0.6 ns at ss reliably. This is not done yet; it changes the tree stage of both levels.
 
 ECO attempts on the canceller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
