@@ -456,7 +456,7 @@ The SRAM read data net u_corr.read_data0[28] runs from the SRAM's pin at (518, 4
 Build at 86d98d9
 ----------------
 
-The build folder of the run above was copied, and a checkout of 86d98d9 ran ``make signoff`` and ``make views`` in it from 18:57 to 20:21 UTC. make kept the canceller's stages up to its third ECO pass, whose inputs had not changed, and redid its finish stage and views and the whole top from its floorplan (the canceller's LEF had changed). The canceller is the same layout as in signoff-canceller-10: its whole sign-off, run first with ``--record`` (signoff-canceller-12) and again in ``make signoff`` (signoff-canceller-13), gave SIGNOFF OPEN, with the one net pair at 2.664 ns as the only miss. The top's sign-off (signoff-core-9) passed DRC, LVS and electrical this time, and failed only on record (power 95.4 mW against 89.8 mW recorded, and more timed endpoints) with levels open behind the canceller. Flat timing, scan shift, the four-state simulation, hold_area, ir_share, the views and the Liberty check passed.
+The build folder of the run above was copied, and a checkout of 86d98d9 ran ``make signoff`` and ``make views`` in it from 18:57 to 20:21 UTC. make kept the canceller's stages up to its third ECO pass, whose inputs had not changed, and redid its finish stage and views and the whole top from its floorplan (the canceller's LEF had changed). The canceller is the same layout as in signoff-canceller-10: its whole sign-off, run first with ``--record`` (signoff-canceller-12) and again in ``make signoff`` (signoff-canceller-13), gave SIGNOFF OPEN, with the one net pair at 2.664 ns as the only miss. The top's sign-off (signoff-core-9) passed DRC, LVS and electrical this time, and failed only on record (power 95.4 mW against 89.8 mW recorded, and more timed endpoints) with levels open behind the canceller. The same databases, signed off again with ``--record`` (signoff-core-10), gave SIGNOFF OPEN with every check passed but levels. Flat timing, scan shift, the four-state simulation, hold_area, ir_share, the views and the Liberty check passed.
 
 .. list-table::
    :header-rows: 1
