@@ -556,3 +556,29 @@ Two more changes to the ECO's legalization were tried on copies of the canceller
      - 1, 1.427 ns
 
 In canceller-eco-5 the a221oi pair no longer appeared, but each detour buffer for one net (_21214_) was legalized far from its place, and the next pass buffered the detour that this made. canceller-eco-6 narrowed the misses to one net (_20619_), but its fourth pass found that net at 1.427 ns behind the third pass's own detour buffer, so it did not converge either. Neither change has been through a finish stage or sign-off, and neither is in the flow. In every attempt the last long nets are ones that the ECO itself rerouted in the corner under the test pins, so the next attempt is at the placement: more free sites in that corner before routing, rather than more ECO passes.
+
+Clock wire estimate from extraction (experiment core-cts-12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the 86d98d9 build, the top's tree stage, global route, detailed route and extraction were run again with the clock wire estimate taken from the extraction rules at a neighbour spacing of 1.5 um on met3 and met4 (0.118 fF/um at ss, against about 0.2 fF/um at the track spacing), which is what extraction gave on the long upper clock nets. The canceller's views and its clock_latency.txt were those of 86d98d9, estimated with the old figure. Arrivals were read with OpenROAD at the route stage on the flow's own extraction, midway between early and late as clock_report takes them; on the 86d98d9 build the same reading at the route stage gave 2.276 to 3.181 ns, against 2.277 to 3.196 ns from clock_report after the ECO, so it predicts the final figure closely:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ss, route stage (ns)
+     - 86d98d9 build
+     - core-cts-12
+   * - clk_smp, the top's 3,068 registers
+     - 2.276 to 3.181 (0.905)
+     - 2.759 to 3.387 (0.628)
+   * - clk_smp, SRAM clock pins
+     - 2.352 to 3.025
+     - 2.900 to 3.301
+   * - canceller pin, and its registers behind it (2.218 to 2.562 ns)
+     - 0.628, so 2.846 to 3.190
+     - 0.339, so 2.557 to 2.901
+   * - clk_adc
+     - 2.626 to 2.760
+     - 2.802 to 2.931
+
+The top's own spread fell from 0.905 to 0.628 ns, but the latest register rose to 3.387 ns, clk_adc's to 2.931 ns, and the canceller's registers now arrive early, because the balance still took the canceller's latency from its tree stage with the old estimate. With the canceller's registers the spread would be 0.830 ns. The estimate alone therefore does not close the skew. Both levels' tree stages need it, and the balance of the top's upper levels has to be checked and trimmed on global-route parasitics before detailed routing. This is not in the flow.

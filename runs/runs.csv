@@ -70,3 +70,4 @@ signoff-canceller-12,exc_canceller,"whole sign-off with --record at 86d98d9 (can
 signoff-canceller-13,exc_canceller,"whole sign-off in make signoff at 86d98d9 on the same databases: SIGNOFF OPEN on electrical alone; clock_report PASS",37126,311769,66.4,0.893,0.0,0.087,,0,0,clock-tree-insertion.rst
 signoff-core-9,exc_core,"whole sign-off in make signoff at 86d98d9: SIGNOFF FAIL on record alone, levels open; DRC, LVS, electrical pass; clock_report FAIL on clk_smp skew 0.919 ns at ss, insertion within limits",28575,315730,39.4,1.134,0.0,0.026,,0,0,clock-tree-insertion.rst
 signoff-core-10,exc_core,"whole sign-off with --record on the databases of signoff-core-9 (86d98d9): SIGNOFF OPEN, levels open behind the canceller, every other check passed",28575,315730,39.4,1.134,0.0,0.026,,0,0,clock-tree-insertion.rst
+core-cts-12,exc_core,"experiment on a copy of the 86d98d9 build: clock wire estimate from extraction rules at 1.5 um spacing, tree stage to extraction: clk_smp top registers 2.759 to 3.387 ns at ss (spread 0.628), canceller registers early (0.830 with them)",,,,,,,,0,,clock-tree-insertion.rst
