@@ -498,6 +498,8 @@ The build folder of the run above was copied, and a checkout of 86d98d9 ran ``ma
      - 3 m4.2 markers, 1 fault, 1 SRAM pin
      - pass, pass, pass
 
+runs/exc_core-final-86d98d9.png and runs/exc_canceller-final-86d98d9.png are the layout pictures of these final databases, written by scripts/dump_instances.tcl and scripts/layout_units.py as ``make pictures`` writes them (registers coloured by unit, SRAMs and the canceller dark).
+
 The raised clk_adc cap closed the crossing skew, and the wider obstructions the LVS and DRC misses. The SRAM read data net came out short this time, so that miss went away with the new placement rather than by a fix. clk_smp's spread, however, grew to 0.919 ns. 1,337 of the 6,680 clk_smp registers lie under 2.55 ns at ss, the earliest in u_stl_fifo and u_corr.u_pps near the west edge. Their clock path has the same cells in both builds (clock_root, clock_tree_l4_1, l3_2, l2_4, l1_8, leaf_21), but the root's net, from the root at (1615.5, 1338.2) to clock_tree_l4_1 at (793.5, 835.0), was extracted at 0.487 pF in the first build and 0.190 pF in the second. The tree stage balanced the leaves on placement estimates, and the first build's long route on that one net happened to match them. The balance therefore rests on the routing of the longest upper nets, which the tree stage does not see. The estimates were read again on that build's tree-stage and global-route databases:
 
 .. list-table::
