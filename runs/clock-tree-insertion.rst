@@ -341,7 +341,7 @@ Every clock is under its insertion limit at ss on these pins, and clk_smp's spre
 Clean build at a913e09
 ----------------------
 
-A checkout of a913e09 with an empty build folder ran ``make -j3 final-core abstract-canceller`` (15:55 UTC on 2026-12-22; it stopped at the top's floorplan, which needs the canceller's views) and then ``make signoff`` from 16:06 to 18:40 UTC. The canceller's sign-off is run signoff-canceller-11 and the top's signoff-core-8. This was the first flat clock_report with the canceller's registers on the new trees:
+A working tree whose flow, RTL and constraints were those of a913e09 ran ``make -j3 final-core abstract-canceller`` into an empty build folder (15:55 UTC on 2026-12-22; it stopped at the top's floorplan, which needs the canceller's views after its placement had finished), and a checkout of a913e09 then ran ``make signoff`` in that folder from 16:06 to 18:40 UTC. The canceller's sign-off is run signoff-canceller-11 and the top's signoff-core-8. This was the first flat clock_report with the canceller's registers on the new trees:
 
 .. list-table::
    :header-rows: 1
