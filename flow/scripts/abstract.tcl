@@ -215,3 +215,32 @@ if {$::env(VIEW) ni {lef antenna}} {
     puts -nonewline $stream $text
     close $stream
 }
+
+# register clock arrivals behind each clock pin on the final parasitics, which the top's ECO
+# balances its own tree against
+if {$::env(VIEW) ni {lef antenna} && $source_stage eq "final"} {
+    # The edge at the pin comes from a clock buffer, as at the top; an ideal edge gave arrivals
+    # 0.075 ns earlier at ss than sign-off's buf_4 driver.
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_16 -pin X [get_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]]
+    set_propagated_clock [all_clocks]
+    set stream [open $build_dir/clock_arrivals_$::env(VIEW).txt w]
+    foreach clock [all_clocks] {
+        set period [get_property $clock period]
+        set port [get_property $clock sources]
+        set start [expr {([get_property $port arrival_min_rise] + [get_property $port arrival_max_rise]) / 2}]
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
+                lappend arrivals [expr {fmod(($early + $late) / 2 - $start, $period)}]
+            }
+        }
+        if {![llength $arrivals]} {
+            error "no register arrivals on [get_name $clock]"
+        }
+        puts $stream [format "%s %.4f %.4f %.4f" [get_name $clock] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    }
+    close $stream
+}

@@ -31,10 +31,29 @@ foreach net [[ord::get_db_block] getNets] {
 if {[llength $held]} {
     set_false_path -through [get_nets [lmap net $held {$net getName}]]
 }
+# Regions that a level keeps for cells added after placement take a lower density, as partial
+# blockages that the placer alone reads.
+set reserved {}
+if {[info exists place_reserved_regions]} {
+    set core [[ord::get_db_block] getCoreArea]
+    foreach region $place_reserved_regions {
+        lassign $region left bottom right top density
+        set x0 [expr {[$core xMin] + round($left * [$core dx])}]
+        set y0 [expr {[$core yMin] + round($bottom * [$core dy])}]
+        set x1 [expr {[$core xMin] + round($right * [$core dx])}]
+        set y1 [expr {[$core yMin] + round($top * [$core dy])}]
+        set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+        $blockage setMaxDensity $density
+        lappend reserved $blockage
+    }
+}
 if {$timing_driven_placement && (![info exists ::env(TIMING_DRIVEN)] || $::env(TIMING_DRIVEN))} {
     global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 } else {
     global_placement -routability_driven -density $place_density
+}
+foreach blockage $reserved {
+    odb::dbBlockage_destroy $blockage
 }
 if {[llength $held]} {
     unset_path_exceptions -through [get_nets [lmap net $held {$net getName}]]

@@ -53,5 +53,15 @@ foreach corner $corners {
     set_layer_rc -corner $corner -via via4 -resistance 0.00580E-3
 
     set_wire_rc -corner $corner -signal -layers {met2 met3}
-    set_wire_rc -corner $corner -clock -layers {met3 met4}
+    # Clock routes on met3 and met4 have few close neighbours: extraction gave the top's long
+    # upper clock nets 50 to 70% of the capacitance of the layers' figures at track spacing
+    # (run signoff-core-9), about what the rules give for neighbours 1.5 um away. The tree is
+    # balanced on this estimate, and at track spacing the west arm routed 0.3 to 0.4 ns early.
+    set clock_rc {}
+    foreach rules_layer {4 5} {
+        lappend clock_rc [rules_layer_rc $rcx_rules($corner) $rules_layer 1.5]
+    }
+    set_wire_rc -corner $corner -clock \
+        -resistance [expr {([lindex $clock_rc 0 0] + [lindex $clock_rc 1 0]) / 2}] \
+        -capacitance [expr {([lindex $clock_rc 0 1] + [lindex $clock_rc 1 1]) / 2}]
 }
