@@ -54,7 +54,7 @@ build/%/place.hash: build/%/scan.odb FORCE
 build/%/cts.hash: build/%/place.odb FORCE
 	$(call inputs_hash,flow/scripts/cts.tcl flow/scripts/clock_tree.tcl $(session) flow/$*.tcl $(wildcard flow/$*.clock_*.tcl) \
 	    $(if $(wildcard flow/$*.clock_*.tcl),flow/scripts/clock_twin.tcl) \
-	    constraints/$*.func.sdc $< $(call block_views,$*) $(if $(filter $(TOP),$*),build/$(BLOCK)/clock_latency.txt))
+	    constraints/$*.func.sdc $< $(call block_views,$*) $(if $(filter $(TOP),$*),build/$(BLOCK)/clock_arrivals_ss.txt))
 
 build/%/global_route.hash: build/%/cts.odb FORCE
 	$(call inputs_hash,flow/scripts/global_route.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< $(call block_views,$*))
@@ -68,9 +68,11 @@ build/%/extract.hash: build/%/route.odb FORCE
 ECO_REPAIR ?= 1
 export ECO_REPAIR
 eco_scripts := flow/scripts/eco.tcl flow/scripts/clock_twin.tcl
+# the top's clock trim balances against the canceller's final clock arrivals
+eco_inputs = $(wildcard flow/$(1).clock_*.tcl) $(if $(filter $(TOP),$(1)),build/$(BLOCK)/clock_arrivals_ss.txt)
 build/%/eco.hash: build/%/route.odb build/%/spef.done FORCE
 	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
-	    build/$*/spef/*.spef $(call block_views,$*),ECO_REPAIR=$(ECO_REPAIR))
+	    build/$*/spef/*.spef $(call block_views,$*) $(call eco_inputs,$*),ECO_REPAIR=$(ECO_REPAIR))
 
 # The ECO runs again on the extraction of its own result, so that its late changes (twin clock
 # drivers, antenna diodes and the routes they need) are repaired on their parasitics.
@@ -86,7 +88,7 @@ build/%/extract_$(call previous_eco,$(1)).hash: build/%/$(call previous_eco,$(1)
 
 build/%/eco$(1).hash: build/%/$(call previous_eco,$(1)).odb build/%/spef_$(call previous_eco,$(1)).done FORCE
 	$$(call inputs_hash,$$(eco_scripts) $$(session) flow/$$*.tcl constraints/$$*.func.sdc $$< \
-	    build/$$*/spef_$(call previous_eco,$(1))/*.spef $$(call block_views,$$*),ECO_REPAIR=$$(ECO_REPAIR))
+	    build/$$*/spef_$(call previous_eco,$(1))/*.spef $$(call block_views,$$*) $$(call eco_inputs,$$*),ECO_REPAIR=$$(ECO_REPAIR))
 
 endef
 $(foreach pass,$(ECO_PASSES),$(eval $(call eco_pass_hash,$(pass))))
@@ -175,8 +177,7 @@ build/$(BLOCK)/$(BLOCK).antenna.lef: build/$(BLOCK)/antenna_lef.hash
 	    || { tail -20 build/$(BLOCK)/antenna_lef.log; exit 1; }
 
 build/$(BLOCK)/$(BLOCK).lef: build/$(BLOCK)/abstract_lef.done ;
-build/$(BLOCK)/clock_latency.txt: build/$(BLOCK)/cts.odb ;
-build/$(BLOCK)/$(BLOCK)_ss.lib build/$(BLOCK)/$(BLOCK)_tt.lib build/$(BLOCK)/$(BLOCK)_ff.lib: build/$(BLOCK)/abstract.done ;
+build/$(BLOCK)/$(BLOCK)_ss.lib build/$(BLOCK)/$(BLOCK)_tt.lib build/$(BLOCK)/$(BLOCK)_ff.lib build/$(BLOCK)/clock_arrivals_ss.txt: build/$(BLOCK)/abstract.done ;
 
 build/$(TOP)/floorplan.hash: build/$(BLOCK)/abstract_lef.done
 

@@ -36,7 +36,7 @@ Each level is built from its RTL by the team's own Yosys and OpenROAD scripts, o
      - place.odb, reports/place_setup_ss.rpt, place_hold_ff.rpt, place_electrical.rpt
    * - clock tree
      - flow/scripts/cts.tcl with flow/scripts/clock_tree.tcl, and at the top flow/exc_core.clock_trunks.tcl and flow/exc_core.clock_balance.tcl
-     - place.odb, the functional SDC, at the top the canceller's clock_latency.txt
+     - place.odb, the functional SDC, at the top the canceller's clock_arrivals_ss.txt
      - cts.odb, clock_latency.txt, reports/cts_latency.rpt, cts_setup_ss.rpt, cts_hold_ff.rpt, cts_skew.rpt, hold_cells.txt
    * - global route
      - flow/scripts/global_route.tcl
@@ -130,7 +130,7 @@ Flops map only to dfxtp, dfrtp and dfstp, the three kinds with a scan twin of on
 Parasitics
 ----------
 
-Wire resistance and capacitance per layer are taken from the kit's OpenRCX rules, the ones sign-off extracts with: max for ss, nom for tt and min for ff. For each layer the resistance is the rules' value at minimum width, and the capacitance is the coupling to both neighbours at the layer's track spacing plus the fringe, averaged over the rules' tables for the layers above and below. Placement estimates use met2 and met3 for signals and met3 and met4 for clocks. Via resistances are the platform's. From the extraction stage on, timing reads extracted SPEF instead.
+Wire resistance and capacitance per layer are taken from the kit's OpenRCX rules, the ones sign-off extracts with: max for ss, nom for tt and min for ff. For each layer the resistance is the rules' value at minimum width, and the capacitance is the coupling to both neighbours at the layer's track spacing plus the fringe, averaged over the rules' tables for the layers above and below. Placement estimates use met2 and met3 for signals. Clock wires are estimated from the met3 and met4 rules at a neighbour spacing of 1.5 um, about 0.118 fF/um at ss against about 0.2 at track spacing, because extraction gave the top's long upper clock nets 50 to 70% of the capacitance at track spacing (run signoff-core-9), and the tree balanced on the higher figure routed its west arm 0.3 to 0.4 ns early. Via resistances are the platform's. From the extraction stage on, timing reads extracted SPEF instead.
 
 Constraints
 -----------
@@ -354,6 +354,8 @@ Placement
 
 Global placement is routability-driven at a target density of 0.62 in the canceller and 0.55 at the top. It is timing-driven in the canceller only. At the top the timing-driven placer took four times as long and left less slack after repair than the untimed one (+0.117 ns against +0.364 ns, runs core-place-1 and core-place-a), so the top sets timing_driven_placement to 0. The placer keeps none of its trial repairs, and it leaves nets of more than 500 loads (the resets and scan_en) to repair after placement, with their paths left out of its slack while it runs. Its trials strung buffers along one wire on such nets and stopped it on the top's reset net (run core-global-place-1).
 
+In the canceller the tree stage adds about 26,000 um2 in the north half, where the coefficient and history banks lie under the control and test pins (their gate clones, about 15,500 um2, and most of the tree), against 4,500 um2 in the south half. Placed at a uniform density, the north half then held 85 to 99% of its area in 50 um bins after the ECO, and resized cells there found no free site near their nets (run canceller-eco-6). The level therefore sets place_reserved_regions, and the north 42% of its core carries a partial placement blockage at a maximum density of 80% during global placement only. In a trial placement this spread the cells to about 52% in both halves, where they had been about 63% in the north and 47% in the south. The placer ignores set_placement_padding on instances, which was tried first.
+
 The scan chains are stitched on the global placement (next section). The placement stage then buffers the ports with sky130_fd_sc_hd__buf_4, builds trees on the reset and scan enable nets with repair_design under the fanout limit, and repairs setup at ss before detailed placement and optimize_mirroring. Each sky130_fd_sc_hd__conb_1 tie cell keeps one site free on each side, since conb_1 beside some cells breaks npc.2. Timing is reported in the functional mode at ss with ideal clocks (reports/place_setup_ss.rpt and place_hold_ff.rpt), and the remaining slew, load and fanout violations in reports/place_electrical.rpt.
 
 Scan chains
@@ -403,7 +405,7 @@ The clock tree stage builds clk_smp's tree itself, from the sinks up, at both le
 #. From the root down, every buffer of the tree is moved to the point of its loads' bounding box nearest to its driver. Without this, a path from the root turned back at the centre of each group above it (run core-cts-4).
 #. The tree is legalized, and the builder grows local trees on the other clocks' pins (clkbuf_4, 8 and 16, a clkbuf_16 at each root, clusters of up to 20 sinks within 60 um, no non-default rule, every gate clone a sink).
 
-The builder hangs some registers on branch nets beside that branch's clock buffers, where they see the branch's long wire and slow edge (clock-pin slew of 190 ps at tt in run signoff-canceller-2). On every clock net that drives both clock buffers and registers other than clock gates, those registers are grouped, at most 20 within 60 um of the group's first register, and each group gets a clock buffer at its centre (clkleaf_N, driving clkleaf_net_N), a clkbuf_4 for up to 6 registers, a clkbuf_8 for up to 12 and a clkbuf_16 above. A clock buffer without an output net is one of the builder's dummy loads and does not make a branch. The trees are then legalized and a level's balancing script runs. The stage reads the SDC again with clock_tree_built set, so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs slew and load, setup and hold with the settings in Repair at each stage before it legalizes again. It writes the mean latency of each clock at the level's registers at ss to build/LEVEL/clock_latency.txt, from which the top balances the canceller.
+The builder hangs some registers on branch nets beside that branch's clock buffers, where they see the branch's long wire and slow edge (clock-pin slew of 190 ps at tt in run signoff-canceller-2). On every clock net that drives both clock buffers and registers other than clock gates, those registers are grouped, at most 20 within 60 um of the group's first register, and each group gets a clock buffer at its centre (clkleaf_N, driving clkleaf_net_N), a clkbuf_4 for up to 6 registers, a clkbuf_8 for up to 12 and a clkbuf_16 above. A clock buffer without an output net is one of the builder's dummy loads and does not make a branch. The trees are then legalized and a level's balancing script runs. The stage reads the SDC again with clock_tree_built set, so that the port budgets follow the tree (at_mean_arrival then gives each input and output a reference pin), and repairs slew and load, setup and hold with the settings in Repair at each stage before it legalizes again. It writes the mean latency of each clock at the level's registers at ss to build/LEVEL/clock_latency.txt as a report. The top balances the canceller against the arrivals of the canceller's final views instead (Views of the canceller), because with the clock wire estimate of the top's sparse upper levels the canceller's tree stage gave 1.906 ns, about 0.4 ns short of its routed registers.
 
 At the top, flow/exc_core.clock_balance.tcl then does the following, each measured at ss with placement parasitics:
 
@@ -411,7 +413,7 @@ At the top, flow/exc_core.clock_balance.tcl then does the following, each measur
 #. The root's loads are shared out two to a clkbuf_16, the roots side by side at the pin (clock_root_N). One root drove four upper buffers along both arms, 0.447 pF in 0.722 ns with a slow edge into the next level (run core-cts-7).
 #. A clock net whose input pins see more than 0.8 ns at ss gets a twin of its driver for the far half of its sinks (flow/scripts/clock_twin.tcl, the same split as in the ECO). The builder's level-one branch along the west arm reached 1.04 to 1.16 ns there and 1.24 ns after global route in release 1.0, against the 1 ns transition limit, and a twin added later in the ECO left the registers behind it up to 1 ns early (run signoff-core-3).
 #. Every leaf net whose registers arrive more than 0.35 ns before the latest leaf (0.45 ns until run signoff-core-4, whose registers spread by 0.639 ns at ss) gets clkbuf_16 buffers between the net and its registers, one for each 0.2 ns, in up to three passes.
-#. The canceller's trunk, or else the buffer in front of the top's roots, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the latency in clock_latency.txt) lie within 0.12 ns of the mean of the top's.
+#. The canceller's trunk, or else the buffer in front of the top's roots, gets clkbuf_4 buffers until the canceller's registers (its pin's latency plus the mean arrival in the canceller's clock_arrivals_ss.txt) lie within 0.12 ns of the mean of the top's.
 #. Each SRAM's clock pin gets clkbuf_4 buffers beside it, one a pass for every pin still early, until it lies within 0.175 ns (half the leaf band) below the mean of the top's registers, because the SRAM clock pins count in clk_smp's skew.
 #. clk_adc gets clkbuf_4 buffers at its root until its registers at the crossing to clk_smp are within 0.12 ns of the clk_smp registers at that crossing, or until one more buffer would take that mean past 2.7 ns at ss. The latest clk_adc register lay 0.14 ns above the mean after the tree stage's repair (run core-cts-11), and routing adds 0.1 to 0.2 ns, which this keeps under the 3.0 ns insertion limit. Each balance stops after 40 buffers.
 
@@ -434,6 +436,7 @@ flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corn
 flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
 
 #. Slow clock leaves. Every clock net with a register clock pin over 140 ps at tt (the specification's limit is 150 ps) gets a twin of its driver, fed from the same net and placed at the centre of the far half of its sinks, which move to the twin. No stage is added, so the registers' latency hardly moves. On the canceller one leaf of nine registers spread over about 300 um had 160 ps (run canceller-eco-2).
+#. Clock trim, at the top in the first two passes (flow/exc_core.clock_trim.tcl). The tree stage balances on estimated wires, and routed, one arm came out up to 0.4 ns early (clk_smp skew 0.919 ns at ss, run signoff-core-9). Arrivals are read at ss midway between early and late, as the clock report takes them, and the canceller's registers count with its pin's arrival plus the range in its clock_arrivals_ss.txt. Every clk_smp leaf whose earliest register lies more than 0.4 ns before the latest register of either level gets a clkbuf_16 between its net and its registers, every such SRAM clock pin a clkbuf_4 beside it, and an early canceller a clkbuf_16 ahead of its trunk, and the sinks are timed again, up to four rounds. Sinks are only delayed, so the latest register stays where the tree put it. clk_adc then gets clkbuf_16 buffers at its root while the mean of its crossing registers lies more than 0.3 ns before that of the clk_smp registers they exchange data with, as long as its latest register stays under 2.9 ns. The second pass trims again on the extraction of the first pass's buffers.
 #. Long detours. Every signal net with a load over 0.95 ns at ss gets a buf_16 half way along its detailed route from the driver to that load, which drives the loads nearer to that point than to the driver. The route is read from the net's wires, split wherever a branch meets a segment, and searched for the shortest path. The top's router takes some nets round the canceller, whose abstract blocks met1 to met4, with up to 2.2 mm of wire for ends 0.7 to 1 mm apart, and repair_design buffers only along the straight line across the canceller (42 pins on eight nets over 1 ns at ss in run signoff-core-4).
 #. repair_design on the extracted parasitics, then setup repair and hold repair. These repairs buffer and size along the straight line between a net's pins, and see the nets that this stage has changed without extracted wires.
 #. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
@@ -475,14 +478,14 @@ flow/scripts/abstract.tcl writes the canceller's views, one kind a session, chos
      - the top's sign-off
    * - ss, tt, ff
      - the ABSTRACT_SOURCE database, with final_spef/ of that corner
-     - exc_canceller_ss.lib, _tt.lib, _ff.lib
-     - the top's flow and sign-off, the converter timing
+     - exc_canceller_ss.lib, _tt.lib, _ff.lib, and from the final database clock_arrivals_ss.txt (tt, ff)
+     - the top's flow and sign-off, the converter timing, and the top's clock balance and trim (the ss file)
 
 The LEF is written from the power grid stage, since the canceller's pins, outline, supply straps and whole-layer obstructions are settled there, so the top can floorplan before the canceller is routed. write_abstract_lef starts its obstructions at the core's west edge, while the block's routes also use the 5.5 um margin west of it, so every obstruction that spans the core is widened to the whole die. Without this the top's router put met2 and met4 wires over the canceller's own (an LVS fault and three m4.2 markers, run signoff-core-8).
 
 The antenna LEF is that abstract with the antenna areas of the block's pins, which write_abstract_lef leaves out. Each input gets the gate areas of the cell inputs on its net inside the block, and each output the diffusion area of its driver, as the kit's cell LEF gives them. A pin that reaches no cell is listed and left without an area, and a pin that reaches cells without an area stops the session.
 
-The Liberty views are written one corner a session, because with several corners loaded every view got the slow corner's clock-to-output. Each session reads the finish stage's parasitics of its corner. An extraction in the same session fills only the database, and views timed that way had no wire delay (0.016 pF on clk_smp against 0.131 pF extracted, run liberty-check-1). Nothing may be timed before write_timing_model, so the session reads only the SDC's clocks, case analysis and derates. It cuts the SDC before its port budgets, which time the design to find the mean clock arrival, and drops set_load, because a model timed with the output load kept its delay in the clock-to-output (48 ps at ss) and the top adds its own load. With timing_view set the SDC also leaves out its driving cells, which write_timing_model would count into every arc. The supply pins are taken out of the views, and an output that a tie cell drives inside the block (scan_out until the chains are stitched) is written as a constant. ABSTRACT_SOURCE can name an earlier stage, whose parasitics are estimated, and CI times the top's early run with views from the canceller's global placement.
+The Liberty views are written one corner a session, because with several corners loaded every view got the slow corner's clock-to-output. Each session reads the finish stage's parasitics of its corner. An extraction in the same session fills only the database, and views timed that way had no wire delay (0.016 pF on clk_smp against 0.131 pF extracted, run liberty-check-1). Nothing may be timed before write_timing_model, so the session reads only the SDC's clocks, case analysis and derates. It cuts the SDC before its port budgets, which time the design to find the mean clock arrival, and drops set_load, because a model timed with the output load kept its delay in the clock-to-output (48 ps at ss) and the top adds its own load. With timing_view set the SDC also leaves out its driving cells, which write_timing_model would count into every arc. The supply pins are taken out of the views, and an output that a tie cell drives inside the block (scan_out until the chains are stitched) is written as a constant. After the view is written, a session on the final database also writes each clock's register arrivals behind its pin (earliest, latest and mean, each midway between early and late) to clock_arrivals_CORNER.txt, with a clkbuf_16 driving the pin as at the top. An ideal edge gave arrivals 0.075 ns earlier at ss than sign-off's buf_4 driver. ABSTRACT_SOURCE can name an earlier stage, whose parasitics are estimated, and CI times the top's early run with views from the canceller's global placement.
 
 Hand-off views
 --------------

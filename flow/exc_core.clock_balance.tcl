@@ -89,9 +89,20 @@ if {$branch_twins} {
     estimate_parasitics -placement
 }
 
-set stream [open $block_dir/clock_latency.txt]
-set canceller_latency [dict get [read $stream] ss clk_smp]
+# The canceller counts with the mean arrival of its registers behind its pin on its final
+# parasitics. Its tree stage's estimate was 0.4 ns short of that with the clock wire estimate
+# of the top's sparse upper levels (1.906 against about 2.3 ns).
+set stream [open $block_dir/clock_arrivals_ss.txt]
+set canceller_latency ""
+while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "clk_smp"} {
+        set canceller_latency [lindex $line 3]
+    }
+}
 close $stream
+if {$canceller_latency eq ""} {
+    error "no clk_smp arrivals in $block_dir/clock_arrivals_ss.txt"
+}
 
 # latency at a clock pin at the slow corner, taken from the edge at time zero
 proc pin_latency {pin period} {

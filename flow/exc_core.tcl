@@ -136,6 +136,7 @@ set timing_driven_placement 0
 # clock trees: clk_smp trunks from the notch corner and hand balancing after the local trees
 set clock_plan_script flow/exc_core.clock_trunks.tcl
 set clock_balance_script flow/exc_core.clock_balance.tcl
+set clock_trim_script flow/exc_core.clock_trim.tcl
 
 # routing
 # The scan inputs and the transmit samples into the canceller kept antenna misses on met2 with

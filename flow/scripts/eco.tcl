@@ -263,6 +263,12 @@ if {![info exists eco_repair] || $eco_repair} {
         global_connect
     }
 
+    # A level can trim its clock balance on the extracted routes in the first two passes. The
+    # second sees the first's buffers extracted, and the later passes repair hold behind them.
+    if {[info exists clock_trim_script] && $eco_pass <= 2} {
+        source $clock_trim_script
+    }
+
     # long detours
     # The top's router took some nets round the canceller, whose abstract blocks met1 to met4:
     # 1.4 to 1.5 mm of wire between ends 0.7 to 1 mm apart, and 1.0 to 1.65 ns at ss on their
