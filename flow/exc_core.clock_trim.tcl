@@ -5,7 +5,7 @@
 # the sinks are timed again, until none is early. The canceller's registers count with their
 # arrivals behind its pin from its final views. Sinks are only delayed, so the latest register
 # and the insertion stay where the tree put them.
-set trim_band 0.4
+set trim_band 0.45
 set trim_rounds 4
 
 set stream [open $block_dir/clock_arrivals_ss.txt]
@@ -121,10 +121,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 }
 
 # clk_adc against the clk_smp registers that it exchanges data with
-# The trim can delay the clk_smp side of the crossing, so clk_adc follows it with buffers at its
-# root while its latest register stays 0.1 ns under the specification's 3.0 ns insertion.
-set crossing_band 0.3
-set adc_latency_limit 2.9
+# The trim can delay the clk_smp side of the crossing, and the skew at the crossing counts both
+# sides' earliest and latest registers. clk_adc follows with buffers at its root while that
+# skew is over 0.45 ns and one more step, as large as the last, keeps its latest register within
+# 2.95 ns, 0.05 ns under the specification's 3.0 ns insertion.
+set crossing_band 0.45
+set adc_latency_limit 2.95
 set smp_crossing {}
 set adc_crossing {}
 foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
@@ -142,21 +144,34 @@ foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
     }
 }
 set adc_root [[[$block findBTerm clk_adc] getNet] getName]
+set adc_step 0.2
+set adc_previous ""
 for {set round 0} {$round < $trim_rounds} {incr round} {
     sta::worst_slack_cmd max
-    set smp_mean [expr {[tcl::mathop::+ {*}[lmap pin [get_pins [dict keys $smp_crossing]] {trim_arrival $pin}]] \
-        / [dict size $smp_crossing]}]
+    set smp_arrivals [lmap pin [get_pins [dict keys $smp_crossing]] {trim_arrival $pin}]
     set adc_arrivals [lmap pin [get_pins [dict keys $adc_crossing]] {trim_arrival $pin clk_adc}]
-    set adc_mean [expr {[tcl::mathop::+ {*}$adc_arrivals] / [llength $adc_arrivals]}]
     set adc_latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock clk_adc -clock_pins] {trim_arrival $pin clk_adc}]]
-    puts [format "clock trim round %d: crossing registers clk_smp %.3f ns, clk_adc %.3f ns at ss" $round $smp_mean $adc_mean]
-    if {$smp_mean - $adc_mean <= $crossing_band || $adc_latest + 0.2 > $adc_latency_limit} {
+    if {$adc_previous ne ""} {
+        set adc_step [expr {$adc_latest - $adc_previous}]
+    }
+    set adc_previous $adc_latest
+    set crossing_skew [expr {max([tcl::mathfunc::max {*}$smp_arrivals], [tcl::mathfunc::max {*}$adc_arrivals])
+        - min([tcl::mathfunc::min {*}$smp_arrivals], [tcl::mathfunc::min {*}$adc_arrivals])}]
+    puts [format "clock trim round %d: crossing skew %.3f ns, clk_adc latest %.3f ns at ss" $round $crossing_skew $adc_latest]
+    if {$crossing_skew <= $crossing_band || $adc_latest + $adc_step > $adc_latency_limit} {
         break
     }
-    set loads [get_pins -of_objects [get_nets $adc_root] -filter "direction == input"]
+    # the root's clock buffers, not the antenna diodes on the port's net
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $adc_root] -filter "direction == input"] {
+        if {![string match *diode* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend loads $pin
+        }
+    }
     set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $adc_root] -load_pins $loads \
+    # insert_buffer makes the given name unique, so the new net is found from the returned cell
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $adc_root] -load_pins $loads \
         -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-        -buffer_name clock_trim_[incr trim_count] -net_name clock_trim_adc_net_$round
-    set adc_root clock_trim_adc_net_$round
+        -buffer_name clock_trim_adc]
+    set adc_root [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
 }
