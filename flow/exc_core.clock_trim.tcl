@@ -1,12 +1,19 @@
 # clk_smp trim on the extracted routes
 # The tree stage balances on estimated wires, and the routes came out up to 0.4 ns faster on
-# one arm (skew 0.919 ns at ss, run signoff-core-9). Here every clk_smp sink that arrives more
-# than a band ahead of the latest register of either level gets one more buffer ahead of it, and
-# the sinks are timed again, until none is early. The canceller's registers count with their
-# arrivals behind its pin from its final views. Sinks are only delayed, so the latest register
-# and the insertion stay where the tree put them.
+# one arm (skew 0.919 ns at ss, run signoff-core-9) or up to 0.9 ns slower where upper nets went
+# round the canceller and the SRAMs. Here every clk_smp sink that arrives more than a band ahead
+# of the latest register of either level gets buffers ahead of it, as many as the shortfall
+# needs at one step each. The canceller's registers count with their arrivals behind its pin
+# from its final views. Sinks are only delayed, so the latest register and the insertion stay
+# where the tree put them.
+# The new nets have no extracted wires until the next pass, and timed again in the same pass
+# they looked 0.1 ns faster than they were, so that one leaf got up to four buffers and the
+# latest register rose from 3.44 to 4.46 ns. Each pass therefore trims once, on its extraction.
+# A clkbuf_16 ahead of a leaf took 0.19 to 0.26 ns at ss once extracted (mean 0.24), so the
+# step is taken as 0.25 ns and the count rounded up, which stays within a step of the floor.
 set trim_band 0.45
-set trim_rounds 4
+set trim_step 0.25
+set trim_most 3
 
 set stream [open $block_dir/clock_arrivals_ss.txt]
 set canceller_arrivals {}
@@ -16,7 +23,6 @@ while {[gets $stream line] >= 0} {
 close $stream
 lassign [dict get $canceller_arrivals clk_smp] canceller_earliest canceller_latest
 
-set slow_scene [sta::find_scene ss]
 set block [ord::get_db_block]
 
 # arrival at a clock pin at ss, midway between early and late as the clock report takes it
@@ -41,90 +47,97 @@ proc trim_arrival {pin {clock clk_smp}} {
     return [expr {fmod($middle, [get_property [get_clocks $clock] period])}]
 }
 
-proc trim_sinks {} {
-    set registers {}
-    set srams {}
-    set canceller {}
-    foreach pin [all_registers -clock clk_smp -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {$master eq "exc_canceller"} {
-            lappend canceller $pin
-        } elseif {[string match sky130_sram_* $master]} {
-            if {[get_property $pin lib_pin_name] eq "clk0"} {
-                lappend srams $pin
-            }
-        } else {
-            dict lappend registers [get_full_name [get_nets -of_objects $pin]] $pin
-        }
+# buffers in a chain between a net and some of its load pins, placed at the given point
+proc trim_buffers {net pins count cell x y} {
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_trim]
+        set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     }
-    return [list $registers $srams $canceller]
+    return $net
 }
 
-for {set round 0} {$round < $trim_rounds} {incr round} {
-    # the path iterator reads the last search, so one is run after each round's edits
-    sta::worst_slack_cmd max
-    lassign [trim_sinks] leaves srams canceller_pins
-    set canceller_pin [lindex $canceller_pins 0]
-    set pin_arrival [trim_arrival $canceller_pin]
-    set latest [expr {$pin_arrival + $canceller_latest}]
-    set earliest [expr {$pin_arrival + $canceller_earliest}]
-    set leaf_earliest {}
-    dict for {net pins} $leaves {
-        set arrivals [lmap pin $pins {trim_arrival $pin}]
-        dict set leaf_earliest $net [tcl::mathfunc::min {*}$arrivals]
-        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
-        set earliest [expr {min($earliest, [dict get $leaf_earliest $net])}]
-    }
-    puts [format "clock trim round %d: clk_smp registers %.3f to %.3f ns at ss" $round $earliest $latest]
-    set floor [expr {$latest - $trim_band}]
-    set delayed 0
+proc trim_count {shortfall} {
+    return [expr {min($::trim_most, int(ceil($shortfall / $::trim_step)))}]
+}
 
-    # early leaves: a buffer between the leaf net and its registers
-    dict for {net pins} $leaves {
-        if {[dict get $leaf_earliest $net] >= $floor} {
-            continue
+# the path iterator reads the last search
+sta::worst_slack_cmd max
+
+set leaves {}
+set srams {}
+set canceller_pin {}
+foreach pin [all_registers -clock clk_smp -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "exc_canceller"} {
+        set canceller_pin $pin
+    } elseif {[string match sky130_sram_* $master]} {
+        if {[get_property $pin lib_pin_name] eq "clk0"} {
+            lappend srams $pin
         }
-        set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $net] -load_pins $pins \
-            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-            -buffer_name clock_trim_[incr trim_count]
-        incr delayed
-    }
-
-    # early SRAM clock pins: a small buffer beside the pin
-    foreach pin $srams {
-        if {[trim_arrival $pin] >= $floor} {
-            continue
-        }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
-            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-            -buffer_name clock_trim_[incr trim_count]
-        incr delayed
-    }
-
-    # early canceller: a buffer ahead of its trunk
-    if {$pin_arrival + $canceller_earliest < $floor} {
-        set trunk_input [get_pins clock_trunk_canceller/A]
-        set location [[sta::sta_to_db_inst [get_cells clock_trunk_canceller]] getLocation]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects $trunk_input] \
-            -load_pins $trunk_input \
-            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-            -buffer_name clock_trim_[incr trim_count]
-        incr delayed
-    }
-
-    puts "clock trim round $round: $delayed sinks or leaves delayed"
-    if {!$delayed} {
-        break
+    } else {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
     }
 }
+
+# The canceller's registers spread by about 0.42 ns behind its pin, which leaves little room in
+# the band, so it is placed first, its latest register 0.1 ns under the top's latest, with the
+# finer step of clkbuf_2 buffers ahead of its trunk (0.155 to 0.185 ns each at ss).
+set canceller_step 0.17
+set pin_arrival [trim_arrival $canceller_pin]
+set top_latest 0
+set top_earliest 1e9
+set leaf_earliest {}
+dict for {net pins} $leaves {
+    set arrivals [lmap pin $pins {trim_arrival $pin}]
+    dict set leaf_earliest $net [tcl::mathfunc::min {*}$arrivals]
+    set top_latest [expr {max($top_latest, [tcl::mathfunc::max {*}$arrivals])}]
+    set top_earliest [expr {min($top_earliest, [dict get $leaf_earliest $net])}]
+}
+set canceller_count [expr {max(0, round(($top_latest - 0.1 - $pin_arrival - $canceller_latest) / $canceller_step))}]
+set canceller_shift [expr {$canceller_count * $canceller_step}]
+set latest [expr {max($top_latest, $pin_arrival + $canceller_latest + $canceller_shift)}]
+set floor [expr {$latest - $trim_band}]
+puts [format "clock trim: top registers %.3f to %.3f ns, canceller's %.3f to %.3f ns at ss, floor %.3f ns" \
+    $top_earliest $top_latest [expr {$pin_arrival + $canceller_earliest}] [expr {$pin_arrival + $canceller_latest}] $floor]
+set trimmed 0
+
+# early leaves: buffers between the leaf net and its registers, beside the first register
+dict for {net pins} $leaves {
+    set count [trim_count [expr {$floor - [dict get $leaf_earliest $net]}]]
+    if {$count <= 0} {
+        continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
+    trim_buffers [get_nets $net] $pins $count sky130_fd_sc_hd__clkbuf_16 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    incr trimmed $count
+}
+
+# early SRAM clock pins: buffers beside the pin
+foreach pin $srams {
+    set count [trim_count [expr {$floor - [trim_arrival $pin]}]]
+    if {$count <= 0} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    trim_buffers [get_nets -of_objects $pin] $pin $count sky130_fd_sc_hd__clkbuf_16 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    incr trimmed $count
+}
+
+# early canceller: buffers ahead of its trunk
+if {$canceller_count > 0} {
+    set trunk_input [get_pins clock_trunk_canceller/A]
+    lassign [[sta::sta_to_db_inst [get_cells clock_trunk_canceller]] getLocation] x y
+    trim_buffers [get_nets -of_objects $trunk_input] $trunk_input $canceller_count sky130_fd_sc_hd__clkbuf_2 \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+puts "clock trim: $trimmed buffers at the top, $canceller_count ahead of the canceller"
 
 # clk_adc against the clk_smp registers that it exchanges data with
 # The trim can delay the clk_smp side of the crossing, and the skew at the crossing counts both
-# sides' earliest and latest registers. clk_adc follows with buffers at its root while that
-# skew is over 0.45 ns and one more step, as large as the last, keeps its latest register within
-# 2.95 ns, 0.05 ns under the specification's 3.0 ns insertion.
+# sides' earliest and latest registers. clk_adc gets buffers at its root for what is left over
+# 0.45 ns, as long as its latest register stays within 2.95 ns, 0.05 ns under the
+# specification's 3.0 ns insertion.
 set crossing_band 0.45
 set adc_latency_limit 2.95
 set smp_crossing {}
@@ -143,35 +156,23 @@ foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
             [get_full_name [get_pins -of_objects $start_cell -filter "is_clock"]] 1
     }
 }
-set adc_root [[[$block findBTerm clk_adc] getNet] getName]
-set adc_step 0.2
-set adc_previous ""
-for {set round 0} {$round < $trim_rounds} {incr round} {
-    sta::worst_slack_cmd max
-    set smp_arrivals [lmap pin [get_pins [dict keys $smp_crossing]] {trim_arrival $pin}]
-    set adc_arrivals [lmap pin [get_pins [dict keys $adc_crossing]] {trim_arrival $pin clk_adc}]
-    set adc_latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock clk_adc -clock_pins] {trim_arrival $pin clk_adc}]]
-    if {$adc_previous ne ""} {
-        set adc_step [expr {$adc_latest - $adc_previous}]
-    }
-    set adc_previous $adc_latest
-    set crossing_skew [expr {max([tcl::mathfunc::max {*}$smp_arrivals], [tcl::mathfunc::max {*}$adc_arrivals])
-        - min([tcl::mathfunc::min {*}$smp_arrivals], [tcl::mathfunc::min {*}$adc_arrivals])}]
-    puts [format "clock trim round %d: crossing skew %.3f ns, clk_adc latest %.3f ns at ss" $round $crossing_skew $adc_latest]
-    if {$crossing_skew <= $crossing_band || $adc_latest + $adc_step > $adc_latency_limit} {
-        break
-    }
+set smp_arrivals [lmap pin [get_pins [dict keys $smp_crossing]] {trim_arrival $pin}]
+set adc_arrivals [lmap pin [get_pins [dict keys $adc_crossing]] {trim_arrival $pin clk_adc}]
+set adc_latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock clk_adc -clock_pins] {trim_arrival $pin clk_adc}]]
+set crossing_skew [expr {max([tcl::mathfunc::max {*}$smp_arrivals], [tcl::mathfunc::max {*}$adc_arrivals])
+    - min([tcl::mathfunc::min {*}$smp_arrivals], [tcl::mathfunc::min {*}$adc_arrivals])}]
+set count [expr {min([trim_count [expr {$crossing_skew - $crossing_band}]],
+    int(floor(($adc_latency_limit - $adc_latest) / $trim_step)))}]
+puts [format "clock trim: crossing skew %.3f ns, clk_adc latest %.3f ns at ss, %d buffers" $crossing_skew $adc_latest [expr {max(0, $count)}]]
+if {$count > 0} {
     # the root's clock buffers, not the antenna diodes on the port's net
+    set adc_net [get_nets [[[$block findBTerm clk_adc] getNet] getName]]
     set loads {}
-    foreach pin [get_pins -of_objects [get_nets $adc_root] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects $adc_net -filter "direction == input"] {
         if {![string match *diode* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend loads $pin
         }
     }
-    set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
-    # insert_buffer makes the given name unique, so the new net is found from the returned cell
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $adc_root] -load_pins $loads \
-        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-        -buffer_name clock_trim_adc]
-    set adc_root [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
+    trim_buffers $adc_net $loads $count sky130_fd_sc_hd__clkbuf_16 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
