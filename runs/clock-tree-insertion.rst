@@ -584,3 +584,84 @@ On a copy of the 86d98d9 build, the top's tree stage, global route, detailed rou
      - 2.802 to 2.931
 
 The top's own spread fell from 0.905 to 0.628 ns, but the latest register rose to 3.387 ns, clk_adc's to 2.931 ns, and the canceller's registers now arrive early, because the balance still took the canceller's latency from its tree stage with the old estimate. With the canceller's registers the spread would be 0.830 ns. The estimate alone therefore does not close the skew. Both levels' tree stages need it, and the balance of the top's upper levels has to be checked and trimmed on global-route parasitics before detailed routing. This is not in the flow.
+
+Room for the canceller's gate clones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The canceller's remaining transition miss came from the ECO's reroutes in its north half, so that half's cell area was read in 50 um bins on the 86d98d9 build, at placement and after the ECO (percent of the bin's area in cells other than fill, taps and decaps). The north half went from 60 to 77% at placement to 74 to 99% at the end, the south half stayed between 26 and 75%. The cells added after placement were counted by name: in the north half the gate clones of the coefficient bank (10,202 um2) and of the history bank (5,293 um2), the tree (3,178 um2 of upper levels, 853 um2 of leaves), the tree's padding buffers (1,772 um2), the repairs and the diodes, about 26,000 um2 in all, against about 4,500 um2 in the south half. The placer had spread the cells evenly at its target density before any of this existed.
+
+Two trial global placements from the canceller's power grid database (not timing-driven, 4 threads) tried to keep room there. Three sites of set_placement_padding on each of the 2,695 registers behind a clock gate gave a placement identical to one without it, so the placer does not read instance padding (canceller-gpl-1). A partial placement blockage at a maximum density of 80% over the north 42% of the core brought both halves to about 52% (canceller-gpl-2; about 63% north and 47% south before). The level now sets place_reserved_regions for that blockage, which global placement creates and removes again.
+
+The canceller was then built from its floorplan at 8e19a47 with the blockage (canceller-eco-7). The north half ends at 50 to 84% per bin, and the ECO converged: its first pass touched three nets and the second and third none, where the 86d98d9 build's passes touched 16 to 24 nets and chased new long nets. Its sign-off (signoff-canceller-14) passed electrical, and failed only because the electrical pending row had nothing left under it and the recorded wire length had moved (1.238e6 um against 1.277e6). With the row removed and the figures recorded, the same databases gave SIGNOFF PASS with 27 checks (signoff-canceller-15)::
+
+    PASS  electrical   14 of 14 items passed
+    PASS  clocks       10 of 10 items passed
+    SIGNOFF PASS exc_canceller: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - exc_canceller
+     - 86d98d9 (signoff-canceller-12)
+     - 8e19a47 (signoff-canceller-15)
+   * - func setup at ss / tt / ff (ns)
+     - +0.893 / +4.816 / +5.903
+     - +0.911 / +4.848 / +5.944
+   * - hold at ss / tt / ff, both modes (ns)
+     - +0.394 / +0.167 / +0.087
+     - +0.461 / +0.202 / +0.095
+   * - transition at ss
+     - 14 pins over 1 ns, worst 2.664 ns
+     - none over
+   * - sign-off's clocks check
+     - pass
+     - pass (clock_skew 0.411 ns, clock-pin slew 140.2 ps at tt)
+   * - power at tt, IR drop
+     - 23.5 mW
+     - 23.2 mW, 0.023%
+   * - cells placed, utilization
+     - 37,126, 66.4%
+     - 36,872, 66.0%
+
+The clock wire estimate from the extraction rules at 1.5 um spacing (experiment core-cts-12) went into both levels with this build. In the canceller it set the tree stage's mean latency at 1.906 ns, where the routed registers lie 2.038 to 2.460 ns behind the pin at ss (clkbuf_16 at the pin, from the new clock_arrivals_ss.txt), so in the canceller's dense rows the lighter estimate is about 0.4 ns short. The top therefore balances the canceller against those final arrivals instead of the tree stage's figure.
+
+The top on the lighter estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree stage at 7bde527 put its registers at a mean of 2.623 ns at ss (latest leaf 2.541 ns). Routed and extracted they came out 2.496 to 3.437 ns, with the canceller's registers at 2.380 to 2.801 ns. The latest register (u_delay.fm_write_data[0][13]_reg) is reached through the root, three upper levels and two local ones, each 0.1 to 0.26 ns slower than estimated (late arrival at ss, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (driver, net)
+     - tree stage
+     - routed
+     - net wire, estimate / extracted (pF)
+   * - clock_root_1
+     - 0.428
+     - 0.723
+     - 0.158 / 0.380
+   * - clock_tree_l4_2
+     - 0.413
+     - 0.611
+     - 0.066 / 0.101
+   * - clock_tree_l3_3
+     - 0.374
+     - 0.528
+     - 0.079 / 0.203
+   * - clock_tree_l2_11
+     - 0.357
+     - 0.623
+     - 0.052 / 0.237
+   * - clock_tree_l1_31
+     - 0.304
+     - 0.434
+     - 0.024 / 0.032
+   * - clock_tree_leaf_59 to the register
+     - 0.292
+     - 0.285
+     -
+
+The extra capacitance is length, not spacing. clock_root_1_net runs from the root beside the notch corner to l4_2 west of the canceller, whose abstract blocks met1 to met4, and routed 1,837 um for a half-perimeter of 1,348 um. clock_tree_l2_11_net joins loads 457 um apart across the composite SRAMs on the west edge and routed 1,216 um. The tree stage estimates every net as a straight tree, so neither figure per unit length balances it, and in the 86d98d9 build the same kind of error ran the other way. The balance therefore has to be corrected on the routed clock nets, which the ECO now does (Extraction and ECO in the flow chapter).
+
+The first form of the trim timed the clock again after each round of buffers within one ECO pass. On a copy of the a913e09 top's routed database it took the top's registers from 2.549-3.115 to 2.771-3.146 ns at ss on the next extraction (core-eco-6). On the 7bde527 build it did not converge (core-eco-7): the new nets had no extracted wires within the pass, so a buffered leaf looked about 0.1 ns faster than it was, the next round buffered it again, and after the pass the registers lay between 2.971 and 4.460 ns with the canceller's pin at 1.150 ns (0.342 before). The trim now runs once per pass on that pass's extraction, and counts the buffers from the shortfall at 0.25 ns each (a clkbuf_16 ahead of a leaf took 0.19 to 0.26 ns at ss once extracted, mean 0.24). The canceller is placed first, with clkbuf_2 steps of about 0.17 ns, because its own registers spread by 0.42 ns and leave little room in the band. On the 7bde527 routed database this plans 3 clkbuf_2 ahead of the canceller and 559 clkbuf_16 at the top in the first pass.

@@ -71,3 +71,10 @@ signoff-canceller-13,exc_canceller,"whole sign-off in make signoff at 86d98d9 on
 signoff-core-9,exc_core,"whole sign-off in make signoff at 86d98d9: SIGNOFF FAIL on record alone, levels open; DRC, LVS, electrical pass; clock_report FAIL on clk_smp skew 0.919 ns at ss, insertion within limits",28575,315730,39.4,1.134,0.0,0.026,,0,0,clock-tree-insertion.rst
 signoff-core-10,exc_core,"whole sign-off with --record on the databases of signoff-core-9 (86d98d9): SIGNOFF OPEN, levels open behind the canceller, every other check passed",28575,315730,39.4,1.134,0.0,0.026,,0,0,clock-tree-insertion.rst
 core-cts-12,exc_core,"experiment on a copy of the 86d98d9 build: clock wire estimate from extraction rules at 1.5 um spacing, tree stage to extraction: clk_smp top registers 2.759 to 3.387 ns at ss (spread 0.628), canceller registers early (0.830 with them)",,,,,,,,0,,clock-tree-insertion.rst
+canceller-gpl-1,exc_canceller,"trial global placement from pdn.odb (not timing-driven), three sites of instance padding on the 2,695 gated registers: placement identical to none, the placer ignores instance padding",,,,,,,,,,clock-tree-insertion.rst
+canceller-gpl-2,exc_canceller,"trial global placement, partial blockage at 80% over the north 42% of the core: about 52% cell area in 50 um bins in both halves (was about 63% north and 47% south)",,,,,,,,,,clock-tree-insertion.rst
+core-eco-6,exc_core,"trial ECO pass with the clock trim (rounds timed in the pass) on the a913e09 top's routed database: top registers 2.549-3.115 to 2.771-3.146 ns at ss on extraction",,,,,,,,0,,clock-tree-insertion.rst
+canceller-eco-7,exc_canceller,"build from the floorplan at 8e19a47 with the north-half blockage and the lighter clock wire estimate: ECO passes touched 3, 0 and 0 nets",36872,310094,66.0,0.911,0.0,0.095,,0,0,clock-tree-insertion.rst
+signoff-canceller-14,exc_canceller,"whole sign-off of that build: SIGNOFF FAIL, electrical passes with its pending row left (nothing under it) and record on wire length 1.238e6 against 1.277e6 um",36872,310094,66.0,0.911,0.0,0.095,,0,0,clock-tree-insertion.rst
+signoff-canceller-15,exc_canceller,"whole sign-off with --record on the same databases, pending row removed: SIGNOFF PASS, 27 checks",36872,310094,66.0,0.911,0.0,0.095,,0,0,clock-tree-insertion.rst
+core-eco-7,exc_core,"ECO of the top built at 7bde527 with the trim timed again in each of four rounds: after pass 1 top registers 2.971 to 4.460 ns at ss on extraction, canceller pin 0.342 to 1.150 ns; stopped",,,,0.685,0.0,-0.466,,0,,clock-tree-insertion.rst
