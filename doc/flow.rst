@@ -438,6 +438,7 @@ flow/scripts/eco.tcl reads the routed database with those parasitics and reports
 #. Slow clock leaves. Every clock net with a register clock pin over 140 ps at tt (the specification's limit is 150 ps) gets a twin of its driver, fed from the same net and placed at the centre of the far half of its sinks, which move to the twin. No stage is added, so the registers' latency hardly moves. On the canceller one leaf of nine registers spread over about 300 um had 160 ps (run canceller-eco-2).
 #. Clock trim, at the top in the first two passes (flow/exc_core.clock_trim.tcl). The tree stage balances on estimated wires, and routed, one arm came out up to 0.4 ns early (clk_smp skew 0.919 ns at ss, run signoff-core-9), or upper nets that went round the canceller and the SRAMs came out up to 0.9 ns late. Arrivals are read at ss midway between early and late, as the clock report takes them, and the canceller's registers count with its pin's arrival plus the range in its clock_arrivals_ss.txt. The canceller is placed first: its registers spread by about 0.42 ns, so clkbuf_2 buffers (about 0.17 ns each) go ahead of its trunk until its latest register lies about 0.1 ns under the top's latest. Every clk_smp leaf whose earliest register then lies more than 0.45 ns before the latest register of either level gets clkbuf_16 buffers between its net and its registers, one for each 0.25 ns of the shortfall (rounded up, at most three), and every such SRAM clock pin the same beside the pin. Sinks are only delayed, so the latest register stays where the tree put it. clk_adc then gets clkbuf_16 buffers at its root for the skew at the crossing (the latest minus the earliest of the crossing registers of both clocks) over 0.45 ns, as long as its latest register stays within 2.95 ns. Each pass trims once, on its own extraction: the new nets have no extracted wires until the next pass, and timed again in the same pass they looked about 0.1 ns faster than they were, so that leaves collected up to four buffers and the latest register rose from 3.44 to 4.46 ns in a trial.
 #. Long detours. Every signal net with a load over 0.95 ns at ss gets a buf_16 half way along its detailed route from the driver to that load, which drives the loads nearer to that point than to the driver. The route is read from the net's wires, split wherever a branch meets a segment, and searched for the shortest path. The top's router takes some nets round the canceller, whose abstract blocks met1 to met4, with up to 2.2 mm of wire for ends 0.7 to 1 mm apart, and repair_design buffers only along the straight line across the canceller (42 pins on eight nets over 1 ns at ss in run signoff-core-4).
+#. Macro outputs over their load limit. An SRAM's read data pin allows 27.6 fF, and repair_design left one read data net that the router took round the crowded strip beside the SRAM's pins (54 fF of wire for loads 45 um away, 66.9 fF at the pin in run signoff-core-11). Every macro pin that the timing check lists over its capacitance limit gets a buf_4 beside it, which takes over all of the net's loads.
 #. repair_design on the extracted parasitics, then setup repair and hold repair. These repairs buffer and size along the straight line between a net's pins, and see the nets that this stage has changed without extracted wires.
 #. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
 #. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.

@@ -277,6 +277,7 @@ if {![info exists eco_repair] || $eco_repair} {
     # drives the loads beyond that point along the route.
     set detour_slew_limit 0.95
     set detour_buffer sky130_fd_sc_hd__buf_16
+    set macro_output_buffer sky130_fd_sc_hd__buf_4
     set detours 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
@@ -323,6 +324,32 @@ if {![info exists eco_repair] || $eco_repair} {
             -buffer_name ${detour_prefix}_$detours -net_name ${detour_prefix}_net_$detours
         puts [format "eco: %s at %.3f ns on %s, a buffer half way along its route for %d loads" \
             [$net getName] $worst [[$far getInst] getName] [llength $loads]]
+    }
+
+    # macro outputs over their load limit
+    # An SRAM's read data pin allows 27.6 fF. The router took one read data net of the top round
+    # the crowded strip beside the SRAM's pins (54 fF of wire for loads 45 um away, 66.9 fF at
+    # the pin in signoff-core-11), and repair_design left it. Such a pin gets a buffer beside it,
+    # which takes over the whole net.
+    with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
+    set macro_pins {}
+    foreach line [split $capacitance_report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin] && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                dict set macro_pins $pin_name $pin
+            }
+        }
+    }
+    set macro_buffers 0
+    dict for {pin_name pin} $macro_pins {
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $macro_output_buffer -net $net -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${detour_prefix}_macro_[incr macro_buffers]
+        puts "eco: $pin_name over its capacitance limit, a buffer beside it for [llength $loads] loads"
     }
 
     # Slew and load are repaired on the extracted parasitics, which show the detours that the
