@@ -130,7 +130,7 @@ Found in layout
 Review of the clock structure
 -----------------------------
 
-The clock trees were rebuilt for release 1.1, which changed the clocking chapter of the specification. The plan for that change was read against the requirements first (C1 to C3). The changed chapter was then read by a reviewer who had no part in it, with the requirements and the chapter only (D1 to D7). Figures marked as estimates are the reviewer's own.
+The clock trees were rebuilt for release 1.1, which changed the clocking chapter of the specification. The plan for that change was read against the requirements first (C1 to C3). The changed chapter was then read by a reviewer who had no part in it, with the requirements and the chapter only (D1 to D7). The trim of the routed tree in the ECO changed the chapter again, and it was read the same way by another reviewer with the requirements and the chapter only (E1 to E10). Figures marked as estimates are the reviewers' own.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +191,53 @@ The clock trees were rebuilt for release 1.1, which changed the clocking chapter
      - Chains ordered by placement cross clones on most links in the banks, and with leaves up to 0.35 ns apart shift hold could fail by about 0.07 ns at ff.
      - Hold is repaired in shift mode at every corner in the tree stage and after routing.
      - shift-mode hold at ff in signoff-canceller-11 and signoff-core-9, and the scan shift simulation
+   * - E1
+     - high
+     - The canceller's latest register reaches 3.30 ns at placement by the chapter's figures and 3.40 to 3.50 ns routed, and the trim only delays, so insertion could pass 3.5 ns with nothing in the ECO to check it.
+     - No change to the structure. The trim never moves the latest register, and clock_report fails any clock over its insertion limit on the routed database. In the build at f8f04f2 the latest clk_smp register lies at 3.388 ns at ss, the canceller's at 2.493 ns behind its pin.
+     - clock_report of both levels at ss, tt and ff, run signoff-core-11 and the release run
+   * - E2
+     - high
+     - A clk_smp crossing register at 3.50 ns against clk_adc capped at 2.95 ns, less its own spread, gives 0.65 to 0.70 ns of crossing skew.
+     - The trim measures the crossing skew itself, on the extracted routes, and delays clk_adc at its root while the skew is over 0.45 ns. The 35 clk_smp crossing registers lie beside the ADC pins, near the root, and came out at 2.943 to 3.231 ns against clk_adc's 2.886 to 2.934 ns (0.345 ns).
+     - the crossing table of clock_report for exc_core at ss, tt and ff
+   * - E3
+     - medium
+     - With one clkbuf_16 per 0.25 ns a shortfall of 0.20 ns gets no buffer, and with the chapter's 0.38 to 0.45 ns a stage, two buffers take a leaf at L minus 0.72 ns past the latest.
+     - The count is rounded up, now stated. Ahead of a leaf of ten registers a clkbuf_16 took 0.19 to 0.26 ns at ss once extracted, not 0.38 to 0.45 ns (that figure is for a stage driving 0.1 pF). The trim's cells are in the power and IR-drop figures.
+     - clk_smp skew in clock_report, and the power and IR items of the top's sign-off
+   * - E4
+     - medium
+     - The trim measures from the latest register, so an SRAM clock pin 0.2 ns later than it would leave a leaf 0.65 ns away.
+     - No change in this release. clock_report counts the SRAM clock pins in clk_smp's skew, and they came out at 3.014 to 3.321 ns against registers up to 3.388 ns. Taking the latest sink with the SRAM pins as the trim's reference is left open.
+     - the macro columns of clock_report for exc_core
+   * - E5
+     - medium
+     - The canceller's latest placed 0.1 ns under the top's and a band of 0.45 ns give 0.55 ns of flat skew, where the chapter stated 0.5 ns.
+     - The chapter now states 0.55 ns. The canceller's own spread is measured at 0.411 ns at ss by its clock_report.
+     - clock_report of both levels
+   * - E6
+     - medium
+     - The canceller's trunk is only delayed, so a late canceller cannot be brought back, and a clkbuf_2 partway along the trunk would drive 0.5 mm of wire.
+     - When the canceller is the later level the latest register is the canceller's and the top's leaves are delayed to it instead. The clkbuf_2 buffers sit beside the trunk's clkbuf_16 and drive only its input.
+     - clock_report of exc_core (canceller registers inside the clk_smp figures)
+   * - E7
+     - medium
+     - The canceller's port budgets are counted against its pin and need the registers' arrival at each corner (about 2.6 ns at ss and 1.1 ns at ff).
+     - The budgets are taken per corner against the mean register arrival of that corner, and flat timing checks the boundary paths with both levels' parasitics.
+     - flat_timing in func and shift at ss, tt and ff
+   * - E8
+     - low
+     - clk_adc at up to 2.95 ns asks for about 2.65 ns of hold delay on each ADC input bit at ss.
+     - Hold is repaired at every corner, the ADC inputs included, and the repair cells are counted against the 8% limit.
+     - adc_data hold in the top's sign-off, hold_area for exc_core
+   * - E9
+     - medium
+     - A chain link from a clk_ring or clk_stl flop into a clk_smp flop would see 2 ns of insertion difference in shift.
+     - No chain crosses a clock: chains 0 to 11 are on clk_smp, 12 and 13 on clk_stl, 14 on clk_adc and 15 on clk_ring.
+     - make scan-shift, and shift hold in both levels' sign-off
+   * - E10
+     - low
+     - Hold cells placed before the trim stay on paths that no longer need them, and nothing checks the tree after the last pass.
+     - Passes 3 and 4 repair hold on extractions that include the trim. Hold cells from before the trim stay and are counted, and clock_report checks the final tree at every corner.
+     - hold_area for exc_core, clock_report
