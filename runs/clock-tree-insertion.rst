@@ -665,3 +665,44 @@ The top's tree stage at 7bde527 put its registers at a mean of 2.623 ns at ss (l
 The extra capacitance is length, not spacing. clock_root_1_net runs from the root beside the notch corner to l4_2 west of the canceller, whose abstract blocks met1 to met4, and routed 1,837 um for a half-perimeter of 1,348 um. clock_tree_l2_11_net joins loads 457 um apart across the composite SRAMs on the west edge and routed 1,216 um. The tree stage estimates every net as a straight tree, so neither figure per unit length balances it, and in the 86d98d9 build the same kind of error ran the other way. The balance therefore has to be corrected on the routed clock nets, which the ECO now does (Extraction and ECO in the flow chapter).
 
 The first form of the trim timed the clock again after each round of buffers within one ECO pass. On a copy of the a913e09 top's routed database it took the top's registers from 2.549-3.115 to 2.771-3.146 ns at ss on the next extraction (core-eco-6). On the 7bde527 build it did not converge (core-eco-7): the new nets had no extracted wires within the pass, so a buffered leaf looked about 0.1 ns faster than it was, the next round buffered it again, and after the pass the registers lay between 2.971 and 4.460 ns with the canceller's pin at 1.150 ns (0.342 before). The trim now runs once per pass on that pass's extraction, and counts the buffers from the shortfall at 0.25 ns each (a clkbuf_16 ahead of a leaf took 0.19 to 0.26 ns at ss once extracted, mean 0.24). The canceller is placed first, with clkbuf_2 steps of about 0.17 ns, because its own registers spread by 0.42 ns and leave little room in the band. On the 7bde527 routed database this plans 3 clkbuf_2 ahead of the canceller and 559 clkbuf_16 at the top in the first pass.
+
+Build at f8f04f2 and c67db5a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was run again from its ECO with the trim once per pass (f8f04f2), on the routed database of the 7bde527 build, whose tree stage and routes the trim does not change. The first pass put 3 clkbuf_2 ahead of the canceller and 559 clkbuf_16 at the top, the second 8 more, and the third and fourth passes repaired hold only. Its whole sign-off (signoff-core-11) failed on record and on one SRAM read data pin::
+
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_corr.u_corr_hist0.u_macro/dout0[27] 66.87 fF (at most 27.56)
+
+and passed every other check. The project's own checks on its exports passed, clock_report at both levels among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_smp at ss (clock_report, ns)
+     - 86d98d9 (signoff-core-9)
+     - f8f04f2 (signoff-core-11)
+   * - registers of both levels
+     - 2.277 to 3.196 (skew 0.919)
+     - 2.936 to 3.388 (skew 0.452)
+   * - skew at tt, ff
+     - 0.539, 0.333
+     - 0.312, 0.192
+   * - SRAM clock pins
+     - 2.355 to 3.042
+     - 3.014 to 3.321
+   * - crossing skew at ss, tt, ff
+     - 0.295, 0.119, 0.073
+     - 0.345, 0.217, 0.141
+   * - clk_adc, latest register
+     - 2.760
+     - 2.958
+   * - canceller behind its own pin
+     - 2.218 to 2.562
+     - 2.081 to 2.493
+   * - top's power at tt
+     - 95.4 mW
+     - 99.2 mW
+
+The trim's 570 buffers cost about 3.8 mW. Setup at ss fell from +1.134 to +0.684 ns at the top, where the delayed leaves capture later than their launching registers. clk_adc ends 0.042 ns under its insertion limit, because the tree stage's balance put its crossing registers at 2.695 ns and routing added 0.26 ns.
+
+The read data net of u_corr_hist0's dout0[27] ran from the SRAM's pin at (505, 442) to a buf_2 at (544, 450) through 54 fF of wire, with eleven antenna diodes, and the ECO's repair_design did not buffer it. The ECO now puts a buf_4 beside every macro pin that the timing check lists over its capacitance limit, which takes over the net (c67db5a). The first ECO pass found this one pin, and sign-off's electrical and slack checks then passed on the rebuilt top (signoff-core-12, --only, setup +0.647 ns, hold +0.052 ns).

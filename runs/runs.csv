@@ -79,3 +79,4 @@ signoff-canceller-14,exc_canceller,"whole sign-off of that build: SIGNOFF FAIL, 
 signoff-canceller-15,exc_canceller,"whole sign-off with --record on the same databases, pending row removed: SIGNOFF PASS, 27 checks",36872,310094,66.0,0.911,0.0,0.095,,0,0,clock-tree-insertion.rst
 core-eco-7,exc_core,"ECO of the top built at 7bde527 with the trim timed again in each of four rounds: after pass 1 top registers 2.971 to 4.460 ns at ss on extraction, canceller pin 0.342 to 1.150 ns; stopped",,,,0.685,0.0,-0.466,,0,,clock-tree-insertion.rst
 signoff-core-11,exc_core,"whole sign-off of the top built at f8f04f2 (clock trim once per ECO pass): SIGNOFF FAIL on electrical (one SRAM read data pin at 66.9 fF against 27.6) and record; clock_report PASS at both levels (clk_smp 2.936 to 3.388 ns at ss, skew 0.452, crossing 0.345), flat timing, hold_area and ir_share pass",29079,328357,39.6,0.684,0.0,0.054,,0,0,clock-tree-insertion.rst
+signoff-core-12,exc_core,"sign-off's electrical and slack checks (--only) on the top rebuilt from its ECO at c67db5a, macro outputs over their load limit buffered: both pass, setup +0.647 ns and hold +0.052 ns",,,,0.647,0.0,0.052,,0,,clock-tree-insertion.rst
