@@ -703,6 +703,6 @@ and passed every other check. The project's own checks on its exports passed, cl
      - 95.4 mW
      - 99.2 mW
 
-The trim's 570 buffers cost about 3.8 mW. Setup at ss fell from +1.134 to +0.684 ns at the top, where the delayed leaves capture later than their launching registers. clk_adc ends 0.042 ns under its insertion limit, because the tree stage's balance put its crossing registers at 2.695 ns and routing added 0.26 ns.
+The top's power at tt rose by 3.8 mW with the trim's 570 buffers in place. The trim's own share was not measured apart. Setup at ss fell from +1.134 to +0.684 ns at the top, where the delayed leaves capture later than their launching registers. clk_adc ends 0.042 ns under its insertion limit, because the tree stage's balance put its crossing registers at 2.695 ns and routing added 0.26 ns.
 
 The read data net of u_corr_hist0's dout0[27] ran from the SRAM's pin at (505, 442) to a buf_2 at (544, 450) through 54 fF of wire, with eleven antenna diodes, and the ECO's repair_design did not buffer it. The ECO now puts a buf_4 beside every macro pin that the timing check lists over its capacitance limit, which takes over the net (c67db5a). The first ECO pass found this one pin, and sign-off's electrical and slack checks then passed on the rebuilt top (signoff-core-12, --only, setup +0.647 ns, hold +0.052 ns).
