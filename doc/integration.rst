@@ -81,7 +81,7 @@ Clocks
 
 clk_adc rises with every second rising edge of clk_smp, and every path between the two is timed single-cycle against that phase at the block's pins. The chip must deliver both clocks to the block's pins with the edge alignment that the synthesizer gives them. The converters take their clocks straight from the synthesizer, and the ADC and DAC budgets are counted from clk_adc and clk_smp at the block's pins. Any difference in arrival between a converter's clock pin and the block's clock pin therefore comes off those budgets, so the chip must route each clock to the converter and to the block with matched delay. clk_stl and clk_ring are asynchronous to clk_smp and to each other, and their budgets are counted from their own trees inside the block, which the Liberty views include.
 
-Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-7 and signoff-canceller-9, the release run, in ns):
+Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-15 and signoff-canceller-16, the release 1.1 build, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +91,27 @@ Insertion delay from each clock pin to the registers, as routed (scripts/clock_r
      - tt
      - ff
    * - clk_smp, registers of both levels
-     - 3.311 to 3.833
-     - 1.857 to 2.143
-     - 1.213 to 1.413
+     - 2.931 to 3.379
+     - 1.609 to 1.917
+     - 1.060 to 1.251
    * - clk_smp, SRAM clock pins
-     - 3.324 to 3.540
-     - 1.851 to 1.957
-     - 1.204 to 1.274
+     - 3.005 to 3.309
+     - 1.676 to 1.866
+     - 1.109 to 1.225
    * - clk_adc
-     - 3.399 to 3.626
-     - 1.864 to 1.976
-     - 1.239 to 1.311
+     - 2.830 to 2.958
+     - 1.546 to 1.637
+     - 1.018 to 1.087
    * - clk_stl
-     - 2.106 to 2.306
-     - 1.182 to 1.284
-     - 0.795 to 0.857
+     - 1.617 to 1.942
+     - 0.883 to 1.064
+     - 0.586 to 0.709
    * - clk_ring
-     - 2.181 to 2.490
-     - 1.193 to 1.374
-     - 0.777 to 0.894
+     - 1.742 to 2.076
+     - 0.953 to 1.167
+     - 0.621 to 0.775
 
-At ss the latest clk_smp and clk_adc registers exceed the specification's insertion limits of 3.5 ns and 3.0 ns, an open item of the block. The spread of every domain is within the skew limit of 0.6 ns.
+Every clock is within the specification's insertion limits (3.5 ns on clk_smp, 3.0 ns on the others) and every domain within the skew limit of 0.6 ns. clk_adc's latest register is 0.042 ns under its limit at ss. The canceller's registers lie 2.081 to 2.493 ns behind its own clk_smp pin at ss when a buf_4 drives that pin.
 
 Port budgets
 ------------
@@ -282,7 +282,4 @@ Timing inside the block rests on the SRAMs' typical-only views, which the constr
 Open items
 ----------
 
-In the release run (runs signoff-canceller-9 and signoff-core-7) the sign-off command passed both levels in both modes at every corner. The block is still not signed off, because the project's clock check fails on insertion delay. The two open items are listed with their causes in signoff/pending and runs/signoff-5.rst:
-
-- Insertion delay at ss above 3.5 ns on clk_smp (3.833 ns) and 3.0 ns on clk_adc (3.626 ns), table above.
-- About 53,900 synthesized cells in both levels against the specification's estimate of about 38,000.
+In the release 1.1 build (runs signoff-canceller-16 and signoff-core-15) the sign-off command passed both levels in both modes at every corner, and the project's own checks passed. The one open item, in signoff/pending, is the cell count: about 53,900 synthesized cells in both levels against the specification's estimate of about 38,000.

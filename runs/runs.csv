@@ -80,3 +80,7 @@ signoff-canceller-15,exc_canceller,"whole sign-off with --record on the same dat
 core-eco-7,exc_core,"ECO of the top built at 7bde527 with the trim timed again in each of four rounds: after pass 1 top registers 2.971 to 4.460 ns at ss on extraction, canceller pin 0.342 to 1.150 ns; stopped",,,,0.685,0.0,-0.466,,0,,clock-tree-insertion.rst
 signoff-core-11,exc_core,"whole sign-off of the top built at f8f04f2 (clock trim once per ECO pass): SIGNOFF FAIL on electrical (one SRAM read data pin at 66.9 fF against 27.6) and record; clock_report PASS at both levels (clk_smp 2.936 to 3.388 ns at ss, skew 0.452, crossing 0.345), flat timing, hold_area and ir_share pass",29079,328357,39.6,0.684,0.0,0.054,,0,0,clock-tree-insertion.rst
 signoff-core-12,exc_core,"sign-off's electrical and slack checks (--only) on the top rebuilt from its ECO at c67db5a, macro outputs over their load limit buffered: both pass, setup +0.647 ns and hold +0.052 ns",,,,0.647,0.0,0.052,,0,,clock-tree-insertion.rst
+signoff-core-13,exc_core,"whole sign-off of the top rebuilt from its ECO at c67db5a (development build): SIGNOFF FAIL on record alone, 30 passed; own checks pass, clock_report clk_smp 2.931 to 3.379 ns at ss",29089,328272,39.6,0.647,0.0,0.052,,0,0,release-1.1.rst
+signoff-canceller-16,exc_canceller,"whole sign-off in make signoff on the clean build of c67db5a: SIGNOFF PASS, 27 passed, figures as recorded",36872,310094,66.0,0.911,0.0,0.095,,0,0,release-1.1.rst
+signoff-core-14,exc_core,"whole sign-off in make signoff on the clean build of c67db5a: SIGNOFF FAIL on record alone, 29 passed; scan shift, four-state and every own check pass",29089,328272,39.6,0.647,0.0,0.052,,0,0,release-1.1.rst
+signoff-core-15,exc_core,"whole sign-off with --record in the project's folder on the databases of signoff-core-14: SIGNOFF PASS, 30 passed, lock included",29089,328272,39.6,0.647,0.0,0.052,,0,0,release-1.1.rst
