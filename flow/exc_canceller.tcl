@@ -45,9 +45,9 @@ set place_density 0.62
 # The gate clones of the coefficient and history banks and most of the tree, about 26,000 um2
 # against 4,500 in the south, are added after placement in the north half under the control
 # and test pins. That half reached 85 to 99% of its area locally after the ECO, where resized
-# cells found no free site near their nets (run canceller-eco-6). The placer therefore fills it
-# to 80% of the density elsewhere: left, bottom, right, top as fractions of the core, and
-# the density in percent.
+# cells found no free site near their nets (run canceller-eco-6). That half therefore carries a
+# partial blockage at 80% during global placement: left, bottom, right and top as fractions of
+# the core, and the blockage's maximum density in percent.
 set place_reserved_regions {{0.0 0.58 1.0 1.0 80}}
 set timing_driven_placement 1
 
