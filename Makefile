@@ -29,7 +29,7 @@ define inputs_hash
 endef
 
 build/%/synth.hash: FORCE
-	$(call inputs_hash,flow/scripts/synth.tcl flow/scripts/abc.script $(kit) flow/$*.tcl $(sort $(wildcard rtl/*.v)))
+	$(call inputs_hash,flow/scripts/synth.tcl $(wildcard flow/scripts/abc*.script) $(kit) flow/$*.tcl $(sort $(wildcard rtl/*.v)))
 
 build/%/floorplan.hash: build/%/synth.v FORCE
 	$(call inputs_hash,flow/scripts/floorplan.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< \

@@ -4,16 +4,22 @@ set sdc_func constraints/exc_canceller.func.sdc
 set sdc_shift constraints/exc_canceller.shift.sdc
 
 # synthesis
+# The multipliers take radix-4 Booth partial products and Kogge-Stone carries, and ABC maps for
+# area (abc_area.script): 20,192 cells, where the top's delay mapping gave 33,138 and the area
+# mapping with Yosys's own multipliers and carries missed 11.997 ns by 3.6 ns at ss once placed
+# (run canceller-synth-area).
+set synth_options {-booth -extra-map +/choices/kogge-stone.v}
+set abc_script flow/scripts/abc_area.script
 set synth_blackboxes {}
 set sram_masters {}
 set block_masters {}
 
 # floorplan
-# The placer cannot spread the canceller below a density of 0.65 (GPL-0302), and repair and the
-# tree then took it to 68%, with 91% in the corner under the test pins where the first global
-# route overflowed by 117 (run canceller-route-3), so the core is sized for 53% of synthesized area.
-set core_utilization 0.53
-set core_aspect 1.0
+# The outline is frozen at the size that release 1.1 took from 53% of its synthesized area:
+# 1,510 sites by 255 rows, a die of 705.64 x 704.48 um. At 53% the placer could still spread
+# the cells (below 0.65 it stopped with GPL-0302), and the tree and repair took it to 68%, with
+# 91% in the corner under the test pins (run canceller-route-3).
+set core_size {1510 255}
 set core_margin_x 5.52
 set core_margin_y 5.44
 

@@ -4,6 +4,8 @@ set sdc_func constraints/exc_core.func.sdc
 set sdc_shift constraints/exc_core.shift.sdc
 
 # synthesis
+set synth_options {}
+set abc_script flow/scripts/abc.script
 set synth_blackboxes {exc_canceller}
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set block_dir build/exc_canceller

@@ -51,7 +51,9 @@ proc facing {box x y} {
 }
 
 # utilization: both levels' standard cells and the SRAMs over the outline
-set targets {exc_core {0.40 0.52} exc_canceller {0.50 0.70}}
+# The canceller's outline is frozen at the size of release 1.1, which its smaller netlist of
+# release 1.2 fills to 47.6% once the scan flops are in (run canceller-place-area-2).
+set targets {exc_core {0.40 0.52} exc_canceller {0.45 0.70}}
 lassign [dict get $targets $design] lowest highest
 set block_dbs {}
 foreach master $block_masters {

@@ -150,7 +150,7 @@ report_clock_latency -include_internal_latency > $report_dir/cts_latency.rpt
 set setup_margin 0.05
 set hold_margin 0.08
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin
+repair_setup placement -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

@@ -46,13 +46,7 @@ puts "scan flops: $flops"
 if {[info exists die_outline]} {
     initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site
 } else {
-    set cell_area 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-    set core_sites [expr {round(sqrt($cell_area / $core_utilization / $core_aspect) / $site_width)}]
-    set core_rows [expr {round($cell_area / $core_utilization / ($core_sites * $site_width) / $row_height)}]
+    lassign $core_size core_sites core_rows
     set core_right [expr {$core_margin_x + $core_sites * $site_width}]
     set core_top [expr {$core_margin_y + $core_rows * $row_height}]
     initialize_floorplan -site $site \

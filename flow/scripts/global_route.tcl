@@ -31,7 +31,7 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report_dir/global_route_setup_ss.rpt
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_setup global_routing -setup_margin 0.05
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 set_dont_use $delay_cells

@@ -20,7 +20,7 @@ set_max_fanout 20 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 
 # setup repair at the slow corner before legalization
-repair_timing -setup
+repair_setup placement
 
 # legal placement
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side

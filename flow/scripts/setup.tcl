@@ -114,3 +114,29 @@ proc check_constrained {} {
         error "check_setup is not clean"
     }
 }
+
+# setup repair, then again without buffering once the chained rebuffer cells are gone
+# repair_timing can string dozens of buf_1 rebuffer cells in a row on one branch and then give
+# up on that path (45 in a row, 8.8 ns, on the canceller's coefficient write, run
+# canceller-place-area-1). Every rebuffer cell that another one drives is removed, which
+# leaves the first of each chain.
+proc repair_setup {parasitics args} {
+    repair_timing -setup {*}$args
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "chained rebuffer cells removed: [llength $chained]"
+    if {![llength $chained]} {
+        return
+    }
+    remove_buffers {*}$chained
+    estimate_parasitics -$parasitics
+    repair_timing -setup -skip_buffering {*}$args
+}

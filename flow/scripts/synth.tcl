@@ -33,7 +33,7 @@ foreach module $synth_blackboxes {
 }
 
 # generic synthesis, flat
-synth -top $design -flatten -noabc
+synth -top $design -flatten -noabc {*}$synth_options
 opt -purge
 
 # Registers are named after the RTL signal they drive (u_unit.name_reg), so that constraints,
@@ -53,7 +53,7 @@ set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $constraints "set_load 5"
 close $constraints
-abc -script flow/scripts/abc.script -liberty $cell_liberty(ss) {*}$dont_use_args \
+abc -script $abc_script -liberty $cell_liberty(ss) {*}$dont_use_args \
     -D [expr {round($clock_period * 1000)}] -constr $build_dir/abc.constr
 splitnets
 opt_clean -purge
