@@ -175,7 +175,7 @@ The write of w_c uses the read register that the FIR loaded in cycle k_c, so one
    * - 49
      - last product registered
    * - 50
-     - accumulator holds the sum
+     - accumulator loaded with the sum
    * - 51
      - e(n) loaded into err_i and err_q, err_valid loaded
    * - 52
@@ -196,7 +196,7 @@ The coefficients and the history are held in flops, and every tap's coefficient 
 
 Both banks are read through AND-OR multiplexers with one-hot selects. The tap select is a shift register started by slot_start. It is kept as two copies, one for the I coefficients and one for the Q coefficients, so each select bit drives 24 multiplexer inputs. Synthesis is told to keep the copies apart. The two history ports each have a one-hot select of TAPS+1 bits that rotates one entry per tap and holds during the idle cycles. The FIR port is loaded from the write pointer at slot_start, and the update port is loaded in slot cycle 53 with the entry before it.
 
-Each complex multiplier has two stages. Stage one splits the first operand into a signed high part and an unsigned low part (9 + 9 bits for the FIR, 8 + 8 for the update) and registers the eight partial products. Stage two recombines them and forms the real and imaginary sums. The accumulators add one product a cycle and are loaded, not added, in slot cycle 3.
+Each complex multiplier has two stages. Stage one splits the first operand into a signed high part and an unsigned low part (9 + 9 bits for the FIR, 8 + 8 for the update) and registers the eight partial products. Stage two recombines them and forms the real and imaginary sums. The accumulators add one product a cycle and are loaded, not added, in slot cycle 3. Synthesis builds every product from radix-4 Booth partial products and every carry with a Kogge-Stone prefix tree, and maps the logic for area (see Size).
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,73 @@ The same testbench also passed at TAPS = 40, 47 and 48, on copies of the RTL wit
 Size
 ----
 
-A trial synthesis without scan, with Yosys (read_verilog -sv -noassert, synth -flatten, dfflibmap and abc on the typical sky130_fd_sc_hd Liberty, lpflow and probe cells excluded) gave these counts. The count at TAPS = 32 came from a copy of the RTL with the default changed.
+The specification's Units section puts the canceller at about half of the 38,000 cells. The RTL is the same in every column below, with TAPS = 32, and only the synthesis recipe changes. Counts are cells before scan, from scripts/cell_groups.py, which gives each logic cell to the registers it drives and counts a cell that drives more than one group as shared (run canceller-synth-area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Delay mapping (release 1.1)
+     - Area mapping
+     - Booth, Kogge-Stone, area mapping (release 1.2)
+   * - FIR multiplier, partial products
+     - 12,562
+     - 6,152
+     - 5,315
+   * - update multiplier, partial products
+     - 8,866
+     - 5,540
+     - 5,274
+   * - FIR multiplier, recombination
+     - 1,221
+     - 858
+     - 969
+   * - update multiplier, recombination
+     - 1,042
+     - 719
+     - 841
+   * - accumulators
+     - 872
+     - 663
+     - 820
+   * - coefficient bank and its write data
+     - 1,993
+     - 1,893
+     - 1,998
+   * - coefficient read multiplexers
+     - 1,374
+     - 1,008
+     - 991
+   * - history bank
+     - 1,056
+     - 1,056
+     - 1,056
+   * - history read multiplexers
+     - 2,334
+     - 1,329
+     - 1,348
+   * - error and step
+     - 710
+     - 566
+     - 559
+   * - control, clock gates, shared
+     - 1,108
+     - 1,040
+     - 1,021
+   * - total
+     - 33,138
+     - 20,824
+     - 20,192
+   * - cell area (um2)
+     - 233,150
+     - 202,838
+     - 206,866
+
+The multipliers take 61 to 72% of the cells, and the delay mapping nearly doubled their partial products. The flops (3,603) and clock gates (68) are the same in every column. Mapped for area alone, the carries become chains of maj3 cells of 0.72 to 0.78 ns each at ss, and the placed netlist missed 11.997 ns by 3.6 ns in the FIR recombination and by about 3 ns in both multipliers' partial products (run canceller-place-area-1). Radix-4 Booth partial products halve the rows that the adder trees sum, and a Kogge-Stone tree takes every carry in log2 of the width in levels, so no carry ripples through a chain of maj3 cells any more. Placed with the flow's settings (scan flops, clock gates, 5% OCV and 0.36 ns uncertainty at 11.997 ns, ideal clocks), the worst path at ss was still 0.151 ns short, in the update multiplier's partial products (run canceller-place-area-3). The repairs after the tree and on the routes close such paths, and the routed block's slack at ss is given by its sign-off in the README. No register, port or cycle of the schedule changes, so the unit testbench and the model apply as they are, and the equivalence check of the sign-off compares the netlist with the same RTL.
+
+Two other structures were considered and not built, because the size target was met without them. The three-multiplication complex product would need about 20% fewer partial product bits (914 against 1,152 for the FIR, 816 against 1,024 for the update), about 2,000 cells less its pre-adders. In the update multiplier only the pre-adder on the x side would lie on the per-tap path, since mu_e is held for the whole pass. A third multiplier stage would add about 100 flops to each multiplier. In the FIR multiplier it would move e(n) to slot cycle 53 unless the taps issued a cycle earlier, and in the update multiplier the update port would have to read each history entry a cycle earlier to keep the write of w_0 in slot cycle 1.
+
+A trial synthesis with the flow's recipe, on copies of the RTL with the TAPS default changed, gave:
 
 .. list-table::
    :header-rows: 1
@@ -313,15 +379,20 @@ A trial synthesis without scan, with Yosys (read_verilog -sv -noassert, synth -f
      - Flops
      - Clock gates
      - Cell area (um2)
-   * - 48
-     - 22,001
-     - 4,979
-     - 100
-     - 242,350
    * - 32
-     - 19,628
+     - 20,192
      - 3,603
      - 68
-     - 198,460
+     - 206,866
+   * - 40
+     - 21,761
+     - 4,291
+     - 84
+     - 226,944
+   * - 48
+     - 23,141
+     - 4,979
+     - 100
+     - 247,589
 
-The two complex multipliers take about 12,800 cells at either TAPS, so a tap costs only about 150 cells.
+A tap costs 172 to 196 cells, and the two multipliers take about 12,400 cells at any TAPS. Every TAPS from 32 to 48 is above the specified share of about 19,000 cells, so TAPS = 32, the lowest value allowed, stays in the RTL. By that slope the canceller would still lie within 20,900 cells up to TAPS = 35.

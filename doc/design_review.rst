@@ -241,3 +241,63 @@ The clock trees were rebuilt for release 1.1, which changed the clocking chapter
      - Hold cells placed before the trim stay on paths that no longer need them, and nothing checks the tree after the last pass.
      - Passes 3 and 4 repair hold on extractions that include the trim. Hold cells from before the trim stay and are counted, and clock_report checks the final tree at every corner.
      - hold_area for exc_core, clock_report
+
+Review of the area recovery
+---------------------------
+
+Release 1.2 changed the canceller's synthesis recipe, which changed the Size section of the canceller chapter, one sentence of its Structure section and the specification's Units section. Those texts were read by a reviewer who had no part in them, with the requirements and the changed chapters only (R1 to R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R1
+     - high
+     - The Size section said the area mapping leaves only short paths and that the target was met, while its own placed run was 0.151 ns short at ss.
+     - The section now states the placed miss and where it is, and that the repairs after the tree and on the routes must close it. The routed block's slack comes from its sign-off.
+     - canceller-place-area-3, the canceller's sign-off in the release build
+   * - R2
+     - medium
+     - The requirements count about 38,000 cells as placed, but the size was judged on synthesized counts before scan, with 824 cells of margin for the tree, scan, hold and repair.
+     - The synthesized counts are judged against 10% of the estimate, and the placed counts of both levels and the level check's count are given beside them in the README. The placed count stays in the pending list while it is above the estimate.
+     - the release record (cells per level synthesized and placed), signoff/pending
+   * - R3
+     - medium
+     - The reason given against a third multiplier stage was wrong: the update loop need not grow, because mu_e is ready two cycles before the update multiplier uses it, and a third FIR stage would move e(n) to slot cycle 53.
+     - The section now gives the cost of a third stage per multiplier (about 100 flops, the e(n) cycle for the FIR, an earlier history read for the update) and says it was not built because the size target was met without it.
+     - none, not built
+   * - R4
+     - low
+     - The three-multiplication product saves about 20% of the partial product bits, not a quarter, and only one of its pre-adders lies on the per-tap path of the update multiplier.
+     - Corrected in the Size section.
+     - none, not built
+   * - R5
+     - low
+     - The shares and costs in the text did not match the tables (71.5% for the delay mapping, 12,399 cells for the multipliers, 172 to 196 cells a tap).
+     - Corrected to 61 to 72%, about 12,400 cells and 172 to 196 cells a tap.
+     - canceller-synth-area
+   * - R6
+     - low
+     - Every TAPS from 32 to 48 is above the 19,000 share, so the trial cannot pick a value nearest the share, and up to TAPS = 35 would still meet 20,900.
+     - The sections now say that TAPS = 32 is kept as the lowest value allowed, and give TAPS = 35 as the largest within 20,900 by the measured slope.
+     - the trial synthesis at TAPS = 32, 40 and 48 (canceller chapter, Size)
+   * - R7
+     - low
+     - The Units table still called the canceller a 48-tap FIR.
+     - Now a complex LMS FIR of TAPS taps (32).
+     - none, text only
+   * - R8
+     - low
+     - "Every row" in the Size section meant every column of the table.
+     - Corrected.
+     - none, text only
+   * - R9
+     - low
+     - The schedule said the accumulator holds the sum in slot cycle 50, but the last product is added in cycle 50, so the accumulator holds the sum in cycle 51.
+     - The row now says that the accumulator is loaded with the sum in cycle 50.
+     - the canceller unit test, which compares err_i and err_q in every cycle

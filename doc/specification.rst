@@ -62,7 +62,7 @@ Units
    * - Echo canceller
      - exc_canceller
      - clk_smp
-     - 48-tap complex LMS FIR, coefficient and history banks in flops, hardened partition
+     - complex LMS FIR of TAPS taps (32), coefficient and history banks in flops, hardened partition
    * - Correlator
      - exc_corr
      - clk_smp
@@ -78,7 +78,7 @@ Units
 
 The requirements set the size at about 38,000 cells, about half of them in the canceller, with the canceller's tap count (TAPS, 32 to 48) as the parameter that moves the size most. Throughput does not depend on TAPS.
 
-Each unit was synthesized on its own with the flow's recipe (Yosys synth -noabc, flops mapped at ss, flow/scripts/abc.script mapping for delay against 11.997 ns, before scan and placement). The counts are cells without the SRAM macros.
+The counts below are cells before scan and without the SRAM macros, from the netlists that the flow synthesizes (run canceller-synth-area). exc_core is mapped by ABC for delay against 11.997 ns (flow/scripts/abc.script). exc_canceller is built from radix-4 Booth partial products and Kogge-Stone carries and mapped for area (flow/scripts/abc_area.script), as the canceller chapter derives under Size. scripts/cell_groups.py gives each logic cell of the flat exc_core netlist to the unit whose registers it drives. Registers that take the name of a net of exc_core itself, as most of exc_frame's do, count as exc_core's own logic.
 
 .. list-table::
    :header-rows: 1
@@ -88,36 +88,36 @@ Each unit was synthesized on its own with the flow's recipe (Yosys synth -noabc,
      - Synthesized cells
    * - exc_stl_fifo
      - 2,300
-     - 3,270
-   * - exc_frame
-     - 200
-     - 246
+     - 1,781
    * - exc_delay
      - 1,500
-     - 1,640
+     - 2,484
    * - exc_mod
      - 3,500
-     - 5,906
+     - 5,701
    * - exc_rx_front
      - 2,000
-     - 4,025
-   * - exc_canceller, TAPS = 48
-     - 19,000
-     - 37,260
-   * - exc_canceller, TAPS = 32
-     -
-     - 33,240
+     - 3,545
    * - exc_corr
      - 3,000
-     - 5,846
+     - 4,853
    * - exc_ring and exc_regs
      - 2,500
-     - 1,217
-   * - exc_core flat, TAPS = 32
+     - 553
+   * - exc_frame, wrappers, exc_core's own and shared logic
+     - 700
+     - 1,867
+   * - exc_core without the canceller
+     - 15,500
+     - 20,784
+   * - exc_canceller, TAPS = 32
+     - 19,000
+     - 20,192
+   * - both levels
      - 34,500
-     - 53,413
+     - 40,976
 
-The multipliers set the canceller's size: its two complex multipliers take most of its cells whatever TAPS is, and a tap costs about 250 cells. TAPS = 32 comes nearest the specified size, so it is the value in the RTL. The delay-oriented mapping is needed for the clock: the same canceller mapped by ABC's area script has 22,108 cells but misses 11.997 ns by 4.2 ns between registers at ss, where the delay mapping leaves 3.9 ns of slack (both unplaced, after repair_design). The design is therefore about 53,000 cells before scan and repair, not 38,000, and the floorplan is sized from that figure.
+Both levels together stay within 10% of the specified 38,000 cells (41,800), and so does the canceller within 10% of its half (20,900). The delay mapping is kept for exc_core, whose paths to the SRAMs and the converter ports use most of the cycle at ss, and the canceller chapter gives the trial synthesis at TAPS = 32, 40 and 48 with its recipe. Every TAPS from 32 to 48 puts the canceller above its share of about 19,000 cells (a tap costs 172 to 196 cells), so TAPS = 32, the lowest allowed, remains in the RTL. The requirements count cells as placed. Scan, the clock tree, hold repair and the clock trim add to these counts, and the README gives the placed counts of the release build against the specification's 38,000.
 
 Clocks, resets and modes
 ------------------------

@@ -84,3 +84,9 @@ signoff-core-13,exc_core,"whole sign-off of the top rebuilt from its ECO at c67d
 signoff-canceller-16,exc_canceller,"whole sign-off in make signoff on the clean build of c67db5a: SIGNOFF PASS, 27 passed, figures as recorded",36872,310094,66.0,0.911,0.0,0.095,,0,0,release-1.1.rst
 signoff-core-14,exc_core,"whole sign-off in make signoff on the clean build of c67db5a: SIGNOFF FAIL on record alone, 29 passed; scan shift, four-state and every own check pass",29089,328272,39.6,0.647,0.0,0.052,,0,0,release-1.1.rst
 signoff-core-15,exc_core,"whole sign-off with --record in the project's folder on the databases of signoff-core-14: SIGNOFF PASS, 30 passed, lock included",29089,328272,39.6,0.647,0.0,0.052,,0,0,release-1.1.rst
+canceller-synth-area,exc_canceller,"synthesis at ss under eleven recipes, same RTL (TAPS = 32): delay mapping 33,138 cells, area mapping 20,824, Booth with Kogge-Stone carries and area mapping 20,192 (taken)",20192,206866,,,,,,,,area-recovery.rst
+canceller-place-area-1,exc_canceller,"placement of the area-mapped netlist (20,824 cells) with the release 1.1 flow: 45 chained rebuffer cells on the worst path; without them -3.633 ns in the FIR recombination (maj3 ripple)",22911,264923,55,-4.434,-3714.0,0.015,,,,area-recovery.rst
+canceller-place-area-2-booth,exc_canceller,"placement, Booth partial products and area mapping (19,149 synthesized)",21204,257603,53,-2.761,-3985.5,-0.048,,,,area-recovery.rst
+canceller-place-area-2-sklansky,exc_canceller,"placement, Booth, arith_tree and Sklansky carries, area mapping (19,322 synthesized)",21418,260170,54,-4.344,-4861.2,0.056,,,,area-recovery.rst
+canceller-place-area-2-kogge-stone,exc_canceller,"placement, Booth and Kogge-Stone carries, area mapping (20,192 synthesized): 33 chained rebuffer cells on the worst path; scan database at 47.6% of the frozen outline",22287,270428,56,-1.275,-65.5,0.056,,,,area-recovery.rst
+canceller-place-area-3,exc_canceller,"placement of the Kogge-Stone netlist, setup repair with the chained rebuffer cells removed and a second repair without buffering (repair_setup); without buffering at all -0.677 ns",22212,270464,56,-0.151,-3.9,0.056,,,,area-recovery.rst

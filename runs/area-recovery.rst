@@ -1,0 +1,214 @@
+Canceller area recovery
+=======================
+
+Release 1.1 synthesized exc_canceller to 33,138 cells at TAPS = 32, against a share of about 19,000 of the specified 38,000 (at most 20,900 within 10%). The RTL is unchanged in every run below. Only the synthesis recipe and the setup repair of the flow changed.
+
+Where the cells are (canceller-synth-area)
+------------------------------------------
+
+scripts/cell_groups.py reads a mapped netlist, gives every register to its group by name and every logic cell to the groups of the registers it drives. The canceller chapter (Size) has the table by group for the three recipes that matter. The delay mapping of flow/scripts/abc.script (``map -B 0.9`` with buffering and sizing) nearly doubled the multipliers' partial products: 12,562 cells for the FIR multiplier and 8,866 for the update multiplier, against 6,152 and 5,540 mapped for area. Read multiplexers, banks and control change by a few hundred cells between recipes. The flops (3,603) and the 68 clock gates are the same in every netlist.
+
+Every recipe, synthesized with flow/scripts/synth.tcl at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recipe
+     - Cells
+     - Cell area (um2)
+     - Judged at placement
+   * - delay mapping (release 1.1)
+     - 33,138
+     - 233,150
+     - release 1.1
+   * - delay mapping without buffering and sizing
+     - 32,121
+     - 223,513
+     - no
+   * - ``map -a`` with sizing
+     - 26,623
+     - 207,792
+     - no
+   * - ``&nf`` area mapping with buffering and sizing
+     - 20,824
+     - 202,838
+     - canceller-place-area-1
+   * - ``&nf`` area mapping alone
+     - 19,869
+     - 195,115
+     - no
+   * - Booth, delay mapping
+     - 32,747
+     - 230,186
+     - no
+   * - Booth, ``map -a``
+     - 24,187
+     - 199,088
+     - no
+   * - Booth, area mapping
+     - 19,149
+     - 195,526
+     - canceller-place-area-2
+   * - Booth, arith_tree, Sklansky carries, area mapping
+     - 19,322
+     - 197,518
+     - canceller-place-area-2
+   * - Booth, Kogge-Stone carries, area mapping
+     - 20,192
+     - 206,866
+     - canceller-place-area-2 and -3
+   * - Booth, Kogge-Stone carries, ``map -a``
+     - 26,068
+     - 206,404
+     - no
+
+``&nf -D`` with targets of 5,000, 7,000, 9,000 and 11,997 ps gave the same netlist as ``&nf`` alone, so flow/scripts/abc_area.script carries no delay target.
+
+exc_core stays on the delay mapping. Its units under both recipes (flat netlist, scripts/cell_groups.py --by-unit), not placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Delay mapping
+     - Area mapping
+   * - u_mod
+     - 5,701
+     - 4,209
+   * - u_corr
+     - 4,853
+     - 3,476
+   * - u_rx_front
+     - 3,545
+     - 2,640
+   * - u_delay
+     - 2,484
+     - 1,292
+   * - u_stl_fifo
+     - 1,781
+     - 1,471
+   * - u_ring and u_regs
+     - 553
+     - 482
+   * - exc_core's own, shared and the rest
+     - 1,867
+     - 1,321
+   * - total
+     - 20,784
+     - 14,891
+
+Area mapping alone (canceller-place-area-1)
+-------------------------------------------
+
+The ``&nf`` netlist (20,824 cells) went through global placement, scan and placement with the flow of release 1.1 (8 threads). Placed at ss it missed by 4.434 ns. The worst path carried 45 buf_1 cells named rebuffer in a row, 8.8 ns, which repair_timing had strung on one branch of the coefficient update and then left::
+
+   0.771    3.876 v _30425_/X (sky130_fd_sc_hd__maj3_4)
+   0.527    4.403 ^ _30427_/Y (sky130_fd_sc_hd__a211oi_4)
+   0.289    4.692 ^ rebuffer16003/X (sky130_fd_sc_hd__buf_1)
+   ...
+   0.268   13.265 ^ rebuffer15957/X (sky130_fd_sc_hd__buf_1)
+                                     -4.434   slack (VIOLATED)
+
+With the 122 rebuffer cells removed, the worst path was the FIR recombination, a ripple of maj3 cells of 0.72 to 0.78 ns each, 3.633 ns short. Every arithmetic group missed by 1.4 to 3.6 ns, and only the read registers and the step register had slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints at ss, placed
+     - Area mapping (rebuffer cells removed)
+     - Booth, Kogge-Stone, area mapping (canceller-place-area-3)
+   * - FIR multiplier, partial products
+     - -2.978
+     - -0.120
+   * - FIR multiplier, recombination
+     - -3.633
+     - +0.011
+   * - update multiplier, partial products
+     - -2.712
+     - -0.151
+   * - update multiplier, recombination
+     - -2.834
+     - -0.094
+   * - accumulators
+     - -2.806
+     - +0.960
+   * - coefficient write data
+     - -2.966
+     - -0.037
+   * - error
+     - -1.352
+     - -0.073
+   * - coefficient and history read registers
+     - +5.005
+     - +4.929
+
+Booth partial products and prefix carries (canceller-place-area-2)
+------------------------------------------------------------------
+
+Radix-4 Booth partial products (synth -booth) halve the rows that each multiplier's adder tree sums, and a prefix tree takes the carries in log2 of the width in levels (synth -extra-map with Yosys's choice files). Three netlists were placed side by side at 4 threads with the same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Synthesized
+     - Placed cells
+     - Area (um2)
+     - Setup WNS at ss (ns)
+     - TNS (ns)
+   * - Booth, area mapping
+     - 19,149
+     - 21,204
+     - 257,603
+     - -2.761
+     - -3,985
+   * - Booth, arith_tree, Sklansky
+     - 19,322
+     - 21,418
+     - 260,170
+     - -4.344
+     - -4,861
+   * - Booth, Kogge-Stone
+     - 20,192
+     - 22,287
+     - 270,428
+     - -1.275
+     - -65.5
+
+Without prefix carries the ripple stays, and arith_tree with Sklansky carries was slower still. The Kogge-Stone netlist's own repair ended at -0.338 ns, and the worst path after legalization was again a chain of 33 rebuffer cells on the coefficient write. Its scan database fills 47.6% of the frozen outline, which the floorplan check's lower bound of 50% for the canceller then failed; the bound is now 45%.
+
+Setup repair without rebuffer chains (canceller-place-area-3)
+-------------------------------------------------------------
+
+Two repairs of the Kogge-Stone netlist from the same scan database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup repair
+     - Placed cells
+     - Setup WNS at ss (ns)
+     - TNS (ns)
+     - Hold WNS at ff (ns)
+   * - repair_timing -setup (as release 1.1)
+     - 22,287
+     - -1.275
+     - -65.5
+     - +0.056
+   * - repair_timing -setup -skip_buffering
+     - 22,155
+     - -0.677
+     - -59.1
+     - +0.056
+   * - repair_timing -setup, chained rebuffer cells removed, repair_timing -setup -skip_buffering
+     - 22,212
+     - -0.151
+     - -3.9
+     - +0.056
+
+The third is the flow's repair_setup (flow/scripts/setup.tcl), used after placement, after the tree and on the global routes at both levels. It removed 73 chained rebuffer cells after placement and 50 after the tree in the release build, where the canceller's setup at ss after the tree was +0.033 ns.
+
+Not run
+-------
+
+The recipes marked "no" above were judged at synthesis only. exc_core was not placed with the area mapping. The three-multiplication complex product and a third multiplier stage were not built (canceller chapter, Size).
