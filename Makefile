@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 # Placement, the tree and routing repeat exactly only at a fixed thread count, so each level has its own.
 THREADS_exc_canceller ?= 8
-THREADS_exc_core ?= 4
+THREADS_exc_core ?= 8
 THREADS_route ?= 8
 THREADS ?= 4
 TIMING_DRIVEN ?= 1

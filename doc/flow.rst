@@ -114,7 +114,7 @@ Running the flow
    * - make ci-flow
      - the canceller through scan stitching, then the floorplan check of that database
 
-A stage is redone when the content of its inputs changes (its script, the settings, the SDC, the RTL or the previous stage's database), not their dates. Each stage keeps a hash of its inputs in build/LEVEL/STAGE.hash, which is rewritten only when the hash differs. The variables that change a stage's result are hashed with it: TIMING_DRIVEN into global placement, ECO_REPAIR into the ECO stage and ABSTRACT_SOURCE into the canceller's views. Placement, the clock tree and routing repeat exactly only at a fixed thread count. Each level therefore has its own (THREADS_exc_canceller 8, THREADS_exc_core 4), and the detailed route stage runs on THREADS_route (8) at both levels. Each session's log is build/LEVEL/STAGE.log.
+A stage is redone when the content of its inputs changes (its script, the settings, the SDC, the RTL or the previous stage's database), not their dates. Each stage keeps a hash of its inputs in build/LEVEL/STAGE.hash, which is rewritten only when the hash differs. The variables that change a stage's result are hashed with it: TIMING_DRIVEN into global placement, ECO_REPAIR into the ECO stage and ABSTRACT_SOURCE into the canceller's views. Placement, the clock tree and routing repeat exactly only at a fixed thread count. Each level therefore has its own count (THREADS_exc_canceller and THREADS_exc_core, 8 each), and the detailed route stage runs on THREADS_route (8) at both levels. Each session's log is build/LEVEL/STAGE.log.
 
 A stage stops with an error on a constraint that matches nothing (a warning of the STA that an object was not found, while the SDC is read), on a check_setup finding after global placement, placement, the clock tree and the global route, and on an unconnected supply shape (check_power_grid). The one finding accepted is an unclocked clk1 on an SRAM. Port 1 of every SRAM is idle with its clock tied low, and the Liberty view keeps clk1 a clock pin. The macro positions are held to the plan by the floorplan check.
 
@@ -123,7 +123,7 @@ make ci-flow places without timing, which takes the canceller's global placement
 Synthesis
 ---------
 
-The RTL is read by slang, all of rtl/\*.v, with the level's module as top, and flattened. At the top exc_canceller is a black box that keeps only its ports. Logic is mapped at the slow corner (ss, 1.60 V, 100 C) with the ABC script flow/scripts/abc.script, which maps for delay against the clock period. Yosys's adder extraction is not used, because at this clock the ABC mapping gave faster logic. Registers are named after their RTL signal with a _reg suffix (u_coef.coef_i[162]_reg), so that constraints, scan stitching and equivalence can find them. The clock gates stay the sky130_fd_sc_hd__sdlclkp_1 cells that exc_clock_gate instantiates.
+The RTL is read by slang, all of rtl/\*.v, with the level's module as top, and flattened. At the top exc_canceller is a black box that keeps only its ports. Logic is mapped at the slow corner (ss, 1.60 V, 100 C). exc_core is mapped with flow/scripts/abc.script, which maps for delay against the clock period. exc_canceller's multipliers are built from radix-4 Booth partial products (synth -booth) and its carries with Kogge-Stone prefix trees (Yosys's kogge-stone.v, given to synth as -extra-map), and flow/scripts/abc_area.script then maps for area. That took the canceller from 33,138 to 20,192 cells, where the area mapping on Yosys's own multipliers and ripple carries missed 11.997 ns by 3.6 ns once placed (canceller chapter, Size, and runs/area-recovery.rst). Each level names its options and script (synth_options, abc_script). Registers are named after their RTL signal with a _reg suffix (u_coef.coef_i[162]_reg), so that constraints, scan stitching and equivalence can find them. The clock gates stay the sky130_fd_sc_hd__sdlclkp_1 cells that exc_clock_gate instantiates.
 
 Flops map only to dfxtp, dfrtp and dfstp, the three kinds with a scan twin of one output. At the floorplan each is swapped for sdfxtp, sdfrtp or sdfstp of the same drive, with SCE on scan_en and SCD on its own Q, so that placement and timing carry the scan multiplexer before the chains exist. Stitching the chains rewires SCD only.
 
@@ -287,7 +287,7 @@ Pins are spread in name order over their window, on met3 on upright edges and on
 Floorplan of exc_canceller
 --------------------------
 
-The canceller's core is square and sized for 53% utilization of its synthesized, scan-swapped cells, in a die of 705.64 x 704.48 um. At 57% (a die of 680.80 x 680.00 um) the placer could not spread the block below a density of 0.65, and after repair and the tree one corner under the north pins held 91% cell area and overflowed the first global route (run canceller-route-3). Its pins face the top's logic around its south-east corner, which sits at the notch corner. The clock, reset, slot start and transmit samples are on the east edge next to that corner, and the receive samples on the south edge next to it. The cancelled output is on the south edge towards the correlator, and the register bits and scan on the north edge under the ring and test pins.
+The canceller's outline is frozen at 1,510 sites by 255 rows, a die of 705.64 x 704.48 um, which release 1.1 sized for 53% utilization of its synthesized, scan-swapped cells. At 57% (a die of 680.80 x 680.00 um) the placer could not spread that netlist below a density of 0.65, and after repair and the tree one corner under the north pins held 91% cell area and overflowed the first global route (run canceller-route-3). The area-mapped netlist of release 1.2 fills 47.6% of the outline after scan stitching. Its pins face the top's logic around its south-east corner, which sits at the notch corner. The clock, reset, slot start and transmit samples are on the east edge next to that corner, and the receive samples on the south edge next to it. The cancelled output is on the south edge towards the correlator, and the register bits and scan on the north edge under the ring and test pins.
 
 Power grid
 ----------
@@ -347,7 +347,7 @@ Repair at each stage
      - 0.02 ns margin, no pin swapping
      - 0.03 ns margin
 
-Repair runs with scan_en and test_mode free and with the delay cells (clkdlybuf4s, dlygate, dlymetal) held back for hold repair, which alone may use them. The margins of 20% keep a fifth of the slew and load limits in reserve, because routes come out longer than the placement's estimate, most of all under the canceller's congestion. The ECO's 5% covers only the new routes, since its parasitics show the routes as they are.
+Repair runs with scan_en and test_mode free and with the delay cells (clkdlybuf4s, dlygate, dlymetal) held back for hold repair, which alone may use them. Setup repair before the ECO is repair_setup (flow/scripts/setup.tcl). repair_timing strung up to 45 buf_1 rebuffer cells in a row on one branch of the canceller's coefficient update, 8.8 ns, and left the path failing (run canceller-place-area-1), so every rebuffer cell that another one drives is removed after the repair, and the repair runs again without buffering. In the canceller this took the placed slack at ss from -1.275 to -0.151 ns (run canceller-place-area-3). The margins of 20% keep a fifth of the slew and load limits in reserve, because routes come out longer than the placement's estimate, most of all under the canceller's congestion. The ECO's 5% covers only the new routes, since its parasitics show the routes as they are.
 
 Placement
 ---------
@@ -436,7 +436,7 @@ flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corn
 flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
 
 #. Slow clock leaves. Every clock net with a register clock pin over 140 ps at tt (the specification's limit is 150 ps) gets a twin of its driver, fed from the same net and placed at the centre of the far half of its sinks, which move to the twin. No stage is added, so the registers' latency hardly moves. On the canceller one leaf of nine registers spread over about 300 um had 160 ps (run canceller-eco-2).
-#. Clock trim, at the top in the first two passes (flow/exc_core.clock_trim.tcl). The tree stage balances on estimated wires, and routed, one arm came out up to 0.4 ns early (clk_smp skew 0.919 ns at ss, run signoff-core-9), or upper nets that went round the canceller and the SRAMs came out up to 0.9 ns late. Arrivals are read at ss midway between early and late, as the clock report takes them, and the canceller's registers count with its pin's arrival plus the range in its clock_arrivals_ss.txt. The canceller is placed first: its registers spread by about 0.42 ns, so clkbuf_2 buffers (about 0.17 ns each) go ahead of its trunk until its latest register lies about 0.1 ns under the top's latest. Every clk_smp leaf whose earliest register then lies more than 0.45 ns before the latest register of either level gets clkbuf_16 buffers between its net and its registers, one for each 0.25 ns of the shortfall (rounded up, at most three), and every such SRAM clock pin the same beside the pin. Sinks are only delayed, so the latest register stays where the tree put it. clk_adc then gets clkbuf_16 buffers at its root for the skew at the crossing (the latest minus the earliest of the crossing registers of both clocks) over 0.45 ns, as long as its latest register stays within 2.95 ns. Each pass trims once, on its own extraction: the new nets have no extracted wires until the next pass, and timed again in the same pass they looked about 0.1 ns faster than they were, so that leaves collected up to four buffers and the latest register rose from 3.44 to 4.46 ns in a trial.
+#. Clock trim, at the top in the first two passes (flow/exc_core.clock_trim.tcl). The tree stage balances on estimated wires, and routed, one arm came out up to 0.4 ns early (clk_smp skew 0.919 ns at ss, run signoff-core-9), or upper nets that went round the canceller and the SRAMs came out up to 0.9 ns late. Arrivals are read at ss midway between early and late, as the clock report takes them, and the canceller's registers count with its pin's arrival plus the range in its clock_arrivals_ss.txt. The canceller is placed first: its registers spread by about 0.42 ns, so clkbuf_2 buffers (about 0.17 ns each) go ahead of its trunk until its latest register lies about 0.1 ns under the top's latest. Every clk_smp leaf whose earliest register then lies more than 0.45 ns before the latest register of either level gets clkbuf_8 buffers between its net and its registers, one for each 0.25 ns of the shortfall (rounded up, at most three), and every such SRAM clock pin the same beside the pin. Release 1.1 used clkbuf_16 steps (559 at the top). At ss on a load of 40 fF the Liberty tables give 0.280 ns and a slew of 0.105 ns for a clkbuf_8, against 0.272 ns and 0.080 ns for a clkbuf_16, at about half the area and power. Sinks are only delayed, so the latest register stays where the tree put it. clk_adc then gets clkbuf_16 buffers at its root for the skew at the crossing (the latest minus the earliest of the crossing registers of both clocks) over 0.45 ns, as long as its latest register stays within 2.95 ns. Each pass trims once, on its own extraction: the new nets have no extracted wires until the next pass, and timed again in the same pass they looked about 0.1 ns faster than they were, so that leaves collected up to four buffers and the latest register rose from 3.44 to 4.46 ns in a trial.
 #. Long detours. Every signal net with a load over 0.95 ns at ss gets a buf_16 half way along its detailed route from the driver to that load, which drives the loads nearer to that point than to the driver. The route is read from the net's wires, split wherever a branch meets a segment, and searched for the shortest path. The top's router takes some nets round the canceller, whose abstract blocks met1 to met4, with up to 2.2 mm of wire for ends 0.7 to 1 mm apart, and repair_design buffers only along the straight line across the canceller (42 pins on eight nets over 1 ns at ss in run signoff-core-4).
 #. Macro outputs over their load limit. An SRAM's read data pin allows 27.6 fF, and repair_design left one read data net that the router took round the crowded strip beside the SRAM's pins (54 fF of wire for loads 45 um away, 66.9 fF at the pin in run signoff-core-11). Every macro pin that the timing check lists over its capacitance limit gets a buf_4 beside it, which takes over all of the net's loads.
 #. repair_design on the extracted parasitics, then setup repair and hold repair. These repairs buffer and size along the straight line between a net's pins, and see the nets that this stage has changed without extracted wires.

@@ -47,7 +47,11 @@ set met4_strap_offset 13.6
 set supply_pin_layers {met4}
 
 # placement
-set place_density 0.62
+# The area-mapped netlist fills 47.6% of the frozen outline. At a density of 0.62 its banks
+# gathered in the south-east beside the transmit and receive pins, where repair and the gate
+# clones took them to 85 to 92% and the first global route overflowed by 7,058 (run
+# canceller-route-area-1). The placer raises 0.52 to the lowest density it can reach, 0.56.
+set place_density 0.52
 # The gate clones of the coefficient and history banks and most of the tree, about 26,000 um2
 # against 4,500 in the south, are added after placement in the north half under the control
 # and test pins. That half reached 85 to 99% of its area locally after the ECO, where resized
@@ -66,3 +70,8 @@ set clock_tree_levels {
     {sky130_fd_sc_hd__clkbuf_16 8 1200}
 }
 set clock_tree_root_fanout 4
+
+# global route
+# met3 and met4 keep no tracks back in the canceller: with 0.1 and 0.05 its global route still
+# overflowed by 60, most of it on met3 and met4 under the test pins (run canceller-route-area-2).
+set route_adjustments {met1 0.5 met2 0.35 met3 0.0 met4 0.0}

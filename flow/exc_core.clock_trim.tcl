@@ -11,9 +11,12 @@
 # latest register rose from 3.44 to 4.46 ns. Each pass therefore trims once, on its extraction.
 # A clkbuf_16 ahead of a leaf took 0.19 to 0.26 ns at ss once extracted (mean 0.24), so the
 # step is taken as 0.25 ns and the count rounded up, which stays within a step of the floor.
+# The steps are clkbuf_8 cells, which the Liberty tables put within 10 ps of a clkbuf_16 at ss
+# on a leaf of 40 fF (0.280 against 0.272 ns, slew 0.105 ns), at about half its area and power.
 set trim_band 0.45
 set trim_step 0.25
 set trim_most 3
+set trim_cell sky130_fd_sc_hd__clkbuf_8
 
 set stream [open $block_dir/clock_arrivals_ss.txt]
 set canceller_arrivals {}
@@ -109,7 +112,7 @@ dict for {net pins} $leaves {
         continue
     }
     lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
-    trim_buffers [get_nets $net] $pins $count sky130_fd_sc_hd__clkbuf_16 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    trim_buffers [get_nets $net] $pins $count $trim_cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
     incr trimmed $count
 }
 
@@ -120,7 +123,7 @@ foreach pin $srams {
         continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    trim_buffers [get_nets -of_objects $pin] $pin $count sky130_fd_sc_hd__clkbuf_16 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    trim_buffers [get_nets -of_objects $pin] $pin $count $trim_cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
     incr trimmed $count
 }
 

@@ -17,7 +17,9 @@ set block [ord::get_db_block]
 # the top's global route overflowed by 20 where the SRAMs' control pins face the 20 um strip
 # along the core's west edge (run core-route-3).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_adjustments {met1 0.5 met2 0.35 met3 0.1 met4 0.05}
+if {![info exists route_adjustments]} {
+    set route_adjustments {met1 0.5 met2 0.35 met3 0.1 met4 0.05}
+}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
