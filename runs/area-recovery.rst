@@ -208,6 +208,56 @@ Two repairs of the Kogge-Stone netlist from the same scan database:
 
 The third is the flow's repair_setup (flow/scripts/setup.tcl), used after placement, after the tree and on the global routes at both levels. It removed 73 chained rebuffer cells after placement and 50 after the tree in the release build, where the canceller's setup at ss after the tree was +0.033 ns.
 
+Global route of the area-mapped canceller (canceller-route-area-1 to -3)
+-----------------------------------------------------------------------
+
+The first build of the recovered canceller (commit 85d7ca0) met setup after the tree (+0.033 ns at ss), but its first global route stopped::
+
+   met2             87594         75252           85.91%             2 / 13 / 2477
+   met3             89755         62607           69.75%            12 /  2 / 2203
+   Total           297828        222015           74.54%            22 / 24 / 7058
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow lay in the south-east (x 500 to 700 um, y 0 to 400 um). After global placement the cells there took 55% of the area in 100 um bins, after placement and repair 63 to 78%, and after the tree 85 to 92%. Of the cells added there by the tree stage, 10,100 um2 were gate clones and 3,100 um2 clock buffers, beside 31,300 um2 of bank registers. The smaller netlist had let the coefficient and history banks gather next to the transmit and receive pins, where release 1.1 had them in the north half under the control pins. Trials from global placement, each to its first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Partial blockages (region of the core, capacity)
+     - Overflow
+     - Where
+   * - 0.62
+     - north 42%, 80%
+     - 7,058
+     - south-east
+   * - 0.62
+     - north 42%, 80%, and south-east, 65%
+     - 1,221
+     - north-west and north, 78 to 84% after the tree
+   * - 0.52 (the placer took 0.56)
+     - north 42%, 80%
+     - 60
+     - north-east, under the test pins, on met3 and met4
+   * - 0.52
+     - north-west 80%, north-east 65%
+     - 6,339
+     - south-east
+   * - 0.52
+     - north 42%, 70%
+     - 6,972
+     - south-east
+   * - 0.52
+     - north-west 90%, north-east 70%
+     - 2,081
+     - south-east
+   * - 0.52
+     - north-west 95%, north-east 60%
+     - 5,179
+     - south-east
+
+Every blockage that took capacity from the north pushed the banks back into the south-east. Only the lower uniform density spread them, to 57 to 69% in the south-east after the tree. Its remaining 60 were on met3 (25) and met4 (17), which the flow had kept at 0.1 and 0.05 of their tracks in reserve. Without that reserve on met3 and met4 the same placement routed with no overflow, at 58.6% of the routing resources, and so did a second trial that also lowered met1 and met2 to 0.45 and 0.3. The canceller now sets place_density 0.52 and route_adjustments with met3 and met4 at 0 (flow/exc_canceller.tcl). These trials moved one setting at a time from the congestion map of the run before, and the blockage trials did not find a better placement than the uniform one.
+
 Not run
 -------
 

@@ -90,3 +90,7 @@ canceller-place-area-2-booth,exc_canceller,"placement, Booth partial products an
 canceller-place-area-2-sklansky,exc_canceller,"placement, Booth, arith_tree and Sklansky carries, area mapping (19,322 synthesized)",21418,260170,54,-4.344,-4861.2,0.056,,,,area-recovery.rst
 canceller-place-area-2-kogge-stone,exc_canceller,"placement, Booth and Kogge-Stone carries, area mapping (20,192 synthesized): 33 chained rebuffer cells on the worst path; scan database at 47.6% of the frozen outline",22287,270428,56,-1.275,-65.5,0.056,,,,area-recovery.rst
 canceller-place-area-3,exc_canceller,"placement of the Kogge-Stone netlist, setup repair with the chained rebuffer cells removed and a second repair without buffering (repair_setup); without buffering at all -0.677 ns",22212,270464,56,-0.151,-3.9,0.056,,,,area-recovery.rst
+canceller-route-area-1,exc_canceller,"first global route of the recovered canceller (85d7ca0, density 0.62, north blockage 80%): GRT-0116, banks at 85 to 92% in the south-east after the tree",,313144,65,0.033,0.0,0.092,,7058,,area-recovery.rst
+canceller-route-area-1b,exc_canceller,"trials from global placement to the first global route with partial blockages moved into the south-east or the north-east: overflow 1,221 to 6,972, the hot spot moving with the blockage",,,,,,,,1221,,area-recovery.rst
+canceller-route-area-2,exc_canceller,"density 0.52 (placer 0.56), north blockage 80%: overflow 60 in the north-east, met3 25 and met4 17",,,,0.059,0.0,0.073,,60,,area-recovery.rst
+canceller-route-area-3,exc_canceller,"as canceller-route-area-2 with no track reserve on met3 and met4 (and a trial with met1 0.45, met2 0.3 as well): no overflow, 58.6% of routing resources; setup at ss -0.558 ns after the repairs on the global routes",,,,-0.558,-44.5,0.071,,0,,area-recovery.rst
