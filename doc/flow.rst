@@ -352,9 +352,9 @@ Repair runs with scan_en and test_mode free and with the delay cells (clkdlybuf4
 Placement
 ---------
 
-Global placement is routability-driven at a target density of 0.62 in the canceller and 0.55 at the top. It is timing-driven in the canceller only. At the top the timing-driven placer took four times as long and left less slack after repair than the untimed one (+0.117 ns against +0.364 ns, runs core-place-1 and core-place-a), so the top sets timing_driven_placement to 0. The placer keeps none of its trial repairs, and it leaves nets of more than 500 loads (the resets and scan_en) to repair after placement, with their paths left out of its slack while it runs. Its trials strung buffers along one wire on such nets and stopped it on the top's reset net (run core-global-place-1).
+Global placement is routability-driven at a target density of 0.52 in the canceller, which the placer raises to 0.56, the lowest it can reach, and 0.55 at the top. It is timing-driven in the canceller only. At the top the timing-driven placer took four times as long and left less slack after repair than the untimed one (+0.117 ns against +0.364 ns, runs core-place-1 and core-place-a), so the top sets timing_driven_placement to 0. The placer keeps none of its trial repairs, and it leaves nets of more than 500 loads (the resets and scan_en) to repair after placement, with their paths left out of its slack while it runs. Its trials strung buffers along one wire on such nets and stopped it on the top's reset net (run core-global-place-1).
 
-In the canceller the tree stage adds about 26,000 um2 in the north half, where the coefficient and history banks lie under the control and test pins (their gate clones, about 15,500 um2, and most of the tree), against 4,500 um2 in the south half. Placed at a uniform density, the north half then held 85 to 99% of its area in 50 um bins after the ECO, and resized cells there found no free site near their nets (run canceller-eco-6). The level therefore sets place_reserved_regions, and the north 42% of its core carries a partial placement blockage at a maximum density of 80% during global placement only. In a trial placement this spread the cells to about 52% in both halves, where they had been about 63% in the north and 47% in the south. The placer ignores set_placement_padding on instances, which was tried first.
+In the canceller the tree stage adds about 26,000 um2 in the north half, where the coefficient and history banks lie under the control and test pins (their gate clones, about 15,500 um2, and most of the tree), against 4,500 um2 in the south half. Placed at a uniform density, the north half then held 85 to 99% of its area in 50 um bins after the ECO, and resized cells there found no free site near their nets (run canceller-eco-6). The level therefore sets place_reserved_regions, and the north 42% of its core carries a partial placement blockage at a maximum density of 80% during global placement only. In a trial placement this spread the cells to about 52% in both halves, where they had been about 63% in the north and 47% in the south. The placer ignores set_placement_padding on instances, which was tried first. The area-mapped netlist of release 1.2 gathered its banks in the south-east at a density of 0.62, and blockages that took capacity from the north pushed them back there. The lower uniform density spread them, to 57 to 69% after the tree, and the canceller's global route keeps no tracks in reserve on met3 and met4 (runs canceller-route-area-1 to -3).
 
 The scan chains are stitched on the global placement (next section). The placement stage then buffers the ports with sky130_fd_sc_hd__buf_4, builds trees on the reset and scan enable nets with repair_design under the fanout limit, and repairs setup at ss before detailed placement and optimize_mirroring. Each sky130_fd_sc_hd__conb_1 tie cell keeps one site free on each side, since conb_1 beside some cells breaks npc.2. Timing is reported in the functional mode at ss with ideal clocks (reports/place_setup_ss.rpt and place_hold_ff.rpt), and the remaining slew, load and fanout violations in reports/place_electrical.rpt.
 
@@ -422,7 +422,7 @@ Until release 1.0 a gate whose registers lagged the free registers took its cloc
 Routing
 -------
 
-The global router takes signals on met1 to met4 and clocks on met3 and met4, and met5 carries power only. flow/scripts/global_route.tcl holds back part of each layer's tracks for pin access (met1 0.5, met2 0.35, met3 0.1, met4 0.05; with 0.2 and 0.15 on met3 and met4 the top overflowed by 20 at the SRAMs' control pins, run core-route-3) and routes with up to 100 congestion iterations. It reports setup at ss on the global routes, repairs slew and load, setup and hold, legalizes, and routes every net again. An incremental re-route of the moved nets had not ended after 15 minutes on the canceller, where the full route takes about 3 (run canceller-route-1).
+The global router takes signals on met1 to met4 and clocks on met3 and met4, and met5 carries power only. flow/scripts/global_route.tcl holds back part of each layer's tracks for pin access (met1 0.5, met2 0.35, met3 0.1, met4 0.05; with 0.2 and 0.15 on met3 and met4 the top overflowed by 20 at the SRAMs' control pins, run core-route-3). The canceller sets its own (route_adjustments), with nothing held back on met3 and met4 and routes with up to 100 congestion iterations. It reports setup at ss on the global routes, repairs slew and load, setup and hold, legalizes, and routes every net again. An incremental re-route of the moved nets had not ended after 15 minutes on the canceller, where the full route takes about 3 (run canceller-route-1).
 
 The new routes can detour round congestion, on the canceller up to 1.5 mm on a net of 180 um (run signoff-canceller-2), and no repair has seen them yet. The stage therefore repairs slew and load once more on these final routes. Every cell placed so far is locked while the new cells are legalized, and the nets of the new and changed cells are routed again incrementally. reports/global_route_electrical.rpt lists the violations that remain. Antennas are checked on the global routes (reports/route_antenna_global.rpt). The canceller does not repair them there, because the repair's re-route in the congested maze router had not ended after 20 minutes on its 180 violating nets. The top sets global_antenna_repair and runs repair_antennas there with three iterations and a 30% ratio margin, since only this repair can lift a long run to a higher layer (a jumper). Its scan inputs and transmit samples into the canceller kept antenna misses on met2 with 22 diodes each after the detailed routes' repair alone (17 nets, run signoff-core-2).
 
