@@ -45,7 +45,7 @@ Figures come from the release 1.1 build at commit c67db5a: the whole sign-off ru
 
 Closed for release 1.1, with the record in runs/clock-tree-insertion.rst: insertion delay at ss (clk_smp 3.833 to 3.379 ns, clk_adc 3.626 to 2.958 ns), by trees that the flow builds from the sinks up with the clock gates split into clones; clk_smp skew on those trees (0.919 ns in the build at 86d98d9, 0.448 ns now), by a trim of the routed tree on its extracted parasitics in the ECO; and the canceller's last transition miss, by room kept at placement for the gate clones in the north half of the block.
 
-Open, in `signoff/pending`: the cell count, about 40% above the estimate because of the delay mapping that the clock needs. The mutants that survive in exc_core (3.3% of all, 5% of control) have no better test yet.
+Open, in `signoff/pending`: the cell count, about 40% above the estimate because of the delay mapping that the clock needs. Two mutants survive the top-level bench in exc_core (3.3% of all, 5% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, and the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo (doc/verification.rst, Mutants).
 
 ## Layout of the repository
 
