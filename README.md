@@ -2,7 +2,9 @@
 
 Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM-plus-HD booster exciter in sky130 (sky130_fd_sc_hd and the kit's OpenRAM SRAM macros), clocked at 83.349 MHz. It takes the studio stream from the STL receiver, delays the FM composite and OFDM samples by amounts that firmware sets (up to 2.75 ms, six SRAMs), modulates them to complex baseband for the DAC with a CORDIC and a 2x halfband interpolator, cancels the transmitter's coupling into the receive ADC with a complex LMS canceller of 32 taps (the hardened partition `exc_canceller`), and correlates the cancelled signal against its cyclic prefix with a history in three more SRAMs. It has four clocks (clk_smp, clk_adc, clk_stl, clk_ring), func and shift modes, and an L-shaped outline around the converter pair.
 
-Release 1.1. A `make signoff` from a clean checkout into an empty build folder ends in SIGNOFF PASS for exc_canceller (signoff-canceller-16) and passes every check of exc_core but its record of figures, which `--record` on the same databases then closes (signoff-core-15, SIGNOFF PASS); the project's own scripts pass, clock_report among them, so every timing, clock and layout target of the specification is met on those databases (runs/release-1.1.rst, RELEASE_NOTES.rst). clk_smp's trees are built by the flow at both levels from the sinks up, with every clock gate split into clones beside its registers, and the routed top tree is trimmed on its extracted parasitics in the ECO (specification, Clock structure). The one item still open is the cell count, about 40% above the specification's estimate (`signoff/pending`). The RTL is frozen (runs/rtl-freeze.rst). Release 1.0 (509faec) stays buildable from its commit.
+Release 1.1. A `make signoff` from a clean checkout into an empty build folder ends in SIGNOFF PASS for exc_canceller (signoff-canceller-16) and passes every check of exc_core but its record of figures, which `--record` on the same databases then closes (signoff-core-15, SIGNOFF PASS); the project's own scripts pass, clock_report among them, so every timing, clock and layout target of the specification is met on those databases (runs/release-1.1.rst, RELEASE_NOTES.rst). clk_smp's trees are built by the flow at both levels from the sinks up, with every clock gate split into clones beside its registers, and the routed top tree is trimmed on its extracted parasitics in the ECO (specification, Clock structure). The RTL is frozen (runs/rtl-freeze.rst). Release 1.0 (509faec) stays buildable from its commit.
+
+The main branch now carries the area recovery of release 1.2, which is not yet signed off. With the same RTL, exc_canceller is synthesized from radix-4 Booth partial products and Kogge-Stone carries and mapped for area, 20,192 cells at TAPS = 32 where release 1.1 had 33,138, so both levels come to 40,976 synthesized cells against the 41,800 that lie within 10% of the specification's estimate (canceller chapter, Size, and runs/area-recovery.rst). Its placement, global route and clock trim settings changed with it. The table below gives the figures of the release 1.1 build until the build of release 1.2 has been signed off.
 
 ![exc_core routed on the L outline: nine SRAMs upright or flipped (dark), exc_canceller at the elbow beside the notch corner, registers coloured by unit](runs/exc_core-final.png)
 
@@ -45,7 +47,7 @@ Figures come from the release 1.1 build at commit c67db5a: the whole sign-off ru
 
 Closed for release 1.1, with the record in runs/clock-tree-insertion.rst: insertion delay at ss (clk_smp 3.833 to 3.379 ns, clk_adc 3.626 to 2.958 ns), by trees that the flow builds from the sinks up with the clock gates split into clones; clk_smp skew on those trees (0.919 ns in the build at 86d98d9, 0.448 ns now), by a trim of the routed tree on its extracted parasitics in the ECO; and the canceller's last transition miss, by room kept at placement for the gate clones in the north half of the block.
 
-Open, in `signoff/pending`: the cell count, about 40% above the estimate because of the delay mapping that the clock needs. Two mutants survive the top-level bench in exc_core (3.3% of all, 5% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, and the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo (doc/verification.rst, Mutants).
+Open, in `signoff/pending`: the cell count as placed. The synthesized count of release 1.2 is within 10% of the estimate, but scan, the clock trees, hold repair and the clock trim add to it, and the level check counted 52,176 cells in both levels of release 1.1. Release 1.2 itself: its build in the project's folder and both sign-off runs with `--record`, then the `make signoff` and `make views` run from a clean checkout of that commit, have not yet been run to the end. Two mutants survive the top-level bench in exc_core (3.3% of all, 5% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, and the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo (doc/verification.rst, Mutants).
 
 ## Layout of the repository
 
