@@ -33,3 +33,8 @@ Reason: the top's gate simulation in signoff-core-1 failed. From random register
 Change (commit e909b25): the two schedule assertions of rtl/exc_canceller.v are also qualified by reset_seen, a register that a clk_smp edge with rst_smp_n low sets. The register and both assertions stand inside `ifndef SYNTHESIS, so the synthesized netlist has no new cell. Synthesis reads the assertions as ignored, and the canceller's netlist of the freeze still stands in its layout; Yosys numbers the cells of the changed file differently, so a clean build will place an equivalent netlist with other cell names.
 
 Tests: tests/unit/canceller, case wrong_slot, drives slot_start at slot cycle 30 after a reset and passes only if the slot_start assertion fires there; case random_start runs from random starts (seeds 1, 2 and 3, and all ones) with 40 slot_start pulses before the first reset and passes only if no assertion fires. With the assertion removed, wrong_slot fails; on the RTL before this change, every random_start run fails. The top's gate simulation passes in signoff-core-2.
+
+Release 1.2: area recovery without an RTL change
+------------------------------------------------
+
+The canceller's cell count was recovered by its synthesis recipe alone (radix-4 Booth partial products, Kogge-Stone carries, ABC's area mapping; runs/area-recovery.rst), so no file in rtl/ changed and no proof against the frozen RTL was needed beyond the sign-off's own equivalence of the netlist with the RTL. Mutants and coverage are those of the frozen RTL: ``make ci`` on commit 13368ac ran ``signoff run --only lock,design,bench,coverage,mutants`` on both levels and passed, with the figures of the table above.
