@@ -258,7 +258,24 @@ The overflow lay in the south-east (x 500 to 700 um, y 0 to 400 um). After globa
 
 Every blockage that took capacity from the north pushed the banks back into the south-east. Only the lower uniform density spread them, to 57 to 69% in the south-east after the tree. Its remaining 60 were on met3 (25) and met4 (17), which the flow had kept at 0.1 and 0.05 of their tracks in reserve. Without that reserve on met3 and met4 the same placement routed with no overflow, at 58.6% of the routing resources, and so did a second trial that also lowered met1 and met2 to 0.45 and 0.3. The canceller now sets place_density 0.52 and route_adjustments with met3 and met4 at 0 (flow/exc_canceller.tcl). These trials moved one setting at a time from the congestion map of the run before, and the blockage trials did not find a better placement than the uniform one.
 
+Build of the recovered canceller (canceller-build-area-1)
+-------------------------------------------------------
+
+The build of commit 5ae7b30 in the project's folder (8 threads) followed the same placement as canceller-route-area-2 stage for stage (after the tree: setup +0.059 ns and hold +0.341 ns at ss, hold +0.073 ns at ff). Setup repair removed 52 chained rebuffer cells after placement, 50 after the tree and 15 on the global routes. On the global routes setup at ss was -1.332 ns before the repairs and -0.558 ns (TNS -44.5 ns) after them and the full re-route, which the ECO's setup repair on extracted parasitics has to close.
+
+The first detailed route ended with no violation after 27 minutes. check_antennas then found 285 nets and 455 pins over the ratio (release 1.1: 138 nets), repair_antennas inserted 1,171 diodes (release 1.1: 533), and the second detailed route started from 34,800 violations::
+
+   [INFO ANT-0002] Found 285 net violations.
+   [INFO GRT-0015] Inserted 1171 diodes.
+   [INFO DRT-0199]   Number of violations = 34800.
+   ...
+   [INFO DRT-0199]   Number of violations = 267.
+   [INFO DRT-0199]   Number of violations = 203.
+   [INFO DRT-0267] cpu time = 00:16:05, elapsed time = 00:16:05, memory = 4344.06 (MB)
+
+Its last iterations ran on one thread, about 16 minutes each, and after 2 hours 20 minutes it was still in its 20th iteration with about 200 violations. The longer nets of the lower density and the upper layers without reserve are the likely cause of the larger antenna count, which was not checked against a build with the reserve kept. The route, the ECO passes, the canceller's sign-off and the whole top had not run to the end when this record was written.
+
 Not run
 -------
 
-The recipes marked "no" above were judged at synthesis only. exc_core was not placed with the area mapping. The three-multiplication complex product and a third multiplier stage were not built (canceller chapter, Size).
+The recipes marked "no" above were judged at synthesis only. The recovered canceller has not yet been routed to the end, signed off or built into the top, so power, cell counts as placed, and setup, hold and clock figures of release 1.2 are not measured. exc_core was not placed with the area mapping. The three-multiplication complex product and a third multiplier stage were not built (canceller chapter, Size).
