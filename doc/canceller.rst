@@ -365,7 +365,7 @@ The specification's Units section puts the canceller at about half of the 38,000
      - 202,838
      - 206,866
 
-The multipliers take 61 to 72% of the cells, and the delay mapping nearly doubled their partial products. The flops (3,603) and clock gates (68) are the same in every column. Mapped for area alone, the carries become chains of maj3 cells of 0.72 to 0.78 ns each at ss, and the placed netlist missed 11.997 ns by 3.6 ns in the FIR recombination and by about 3 ns in both multipliers' partial products (run canceller-place-area-1). Radix-4 Booth partial products halve the rows that the adder trees sum, and a Kogge-Stone tree takes every carry in log2 of the width in levels, so no carry ripples through a chain of maj3 cells any more. Placed with the flow's settings (scan flops, clock gates, 5% OCV and 0.36 ns uncertainty at 11.997 ns, ideal clocks), the worst path at ss was still 0.151 ns short, in the update multiplier's partial products (run canceller-place-area-3). The repairs after the tree and on the routes close such paths, and the routed block's slack at ss is given by its sign-off in the README. No register, port or cycle of the schedule changes, so the unit testbench and the model apply as they are, and the equivalence check of the sign-off compares the netlist with the same RTL.
+The multipliers take 61 to 72% of the cells, and the delay mapping nearly doubled their partial products. The flops (3,603) and clock gates (68) are the same in every column. Mapped for area alone, the carries become chains of maj3 cells of 0.72 to 0.78 ns each at ss, and the placed netlist missed 11.997 ns by 3.6 ns in the FIR recombination and by about 3 ns in both multipliers' partial products (run canceller-place-area-1). Radix-4 Booth partial products halve the rows that the adder trees sum, and a Kogge-Stone tree takes every carry in log2 of the width in levels, so no carry ripples through a chain of maj3 cells any more. Placed with the flow's settings (scan flops, clock gates, 5% OCV and 0.36 ns uncertainty at 11.997 ns, ideal clocks), the worst path at ss was still 0.151 ns short, in the update multiplier's partial products (run canceller-place-area-3). The repairs after the tree, on the routes and in the ECO must close such paths, and the routed block's slack at ss is judged by its sign-off. No register, port or cycle of the schedule changes, so the unit testbench and the model apply as they are, and the equivalence check of the sign-off compares the netlist with the same RTL.
 
 Two other structures were considered and not built, because the size target was met without them. The three-multiplication complex product would need about 20% fewer partial product bits (914 against 1,152 for the FIR, 816 against 1,024 for the update), about 2,000 cells less its pre-adders. In the update multiplier only the pre-adder on the x side would lie on the per-tap path, since mu_e is held for the whole pass. A third multiplier stage would add about 100 flops to each multiplier. In the FIR multiplier it would move e(n) to slot cycle 53 unless the taps issued a cycle earlier, and in the update multiplier the update port would have to read each history entry a cycle earlier to keep the write of w_0 in slot cycle 1.
 
