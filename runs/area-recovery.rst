@@ -273,7 +273,7 @@ The first detailed route ended with no violation after 27 minutes. check_antenna
    [INFO DRT-0199]   Number of violations = 203.
    [INFO DRT-0267] cpu time = 00:16:05, elapsed time = 00:16:05, memory = 4344.06 (MB)
 
-Its last iterations ran on one thread, about 16 minutes each, and after 2 hours 20 minutes it was still in its 20th iteration with about 200 violations. The longer nets of the lower density and the upper layers without reserve are the likely cause of the larger antenna count, which was not checked against a build with the reserve kept. The route, the ECO passes, the canceller's sign-off and the whole top had not run to the end when this record was written.
+Its last iterations ran on one thread, about 16 minutes each. It ended after its 20th iteration, 3 hours 10 minutes after the stage began, with 178 violations and 59 nets still over the antenna ratio, and the first ECO pass's detailed route started from there (200, then 190 violations after its first iterations). The same placement routed with met3 kept at 0.05 and met1 and met2 at 0.45 and 0.3 (the second trial of canceller-route-area-3) gave 308 antenna nets and 1,206 diodes after a clean first route, so the missing reserve on met3 and met4 is not what raised the antenna count. The lower density's longer nets are the remaining suspect, not yet checked. The ECO passes, the canceller's sign-off and the whole top had not run to the end when this record was written.
 
 Not run
 -------
