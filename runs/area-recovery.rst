@@ -273,7 +273,20 @@ The first detailed route ended with no violation after 27 minutes. check_antenna
    [INFO DRT-0199]   Number of violations = 203.
    [INFO DRT-0267] cpu time = 00:16:05, elapsed time = 00:16:05, memory = 4344.06 (MB)
 
-Its last iterations ran on one thread, about 16 minutes each. It ended after its 20th iteration, 3 hours 10 minutes after the stage began, with 178 violations and 59 nets still over the antenna ratio, and the first ECO pass's detailed route started from there (200, then 190 violations after its first iterations). The same placement routed with met3 kept at 0.05 and met1 and met2 at 0.45 and 0.3 (the second trial of canceller-route-area-3) gave 308 antenna nets and 1,206 diodes after a clean first route, so the missing reserve on met3 and met4 is not what raised the antenna count. The lower density's longer nets are the remaining suspect, not yet checked. The ECO passes, the canceller's sign-off and the whole top had not run to the end when this record was written.
+Its last iterations ran on one thread, about 16 minutes each. It ended after its 20th iteration, 3 hours 10 minutes after the stage began, with 178 violations and 59 nets still over the antenna ratio, and the first ECO pass's detailed route started from there (200, then 190 violations after its first iterations). The same placement routed with met3 kept at 0.05 and met1 and met2 at 0.45 and 0.3 (the second trial of canceller-route-area-3) gave 308 antenna nets and 1,206 diodes after a clean first route, so the missing reserve on met3 and met4 is not what raised the antenna count. The lower density's longer nets are the remaining suspect, not yet checked. The ECO passes, the canceller's sign-off and the whole top had not run to the end when this record was written (the first ECO pass's detailed route stood at 153 violations after 40 minutes).
+
+A trial from the same global-route database (canceller-route-antenna-1, a scratch session, not the flow) routed globally again with the canceller's settings, ran ``repair_antennas -iterations 5 -ratio_margin 30`` on the global routes and then one detailed route::
+
+   [INFO GRT-0012] Found 584 antenna violations.
+   [INFO GRT-0015] Inserted 1376 diodes.
+   ...
+   [INFO GRT-0015] Inserted 6 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:13:47, elapsed time = 00:27:44
+   [INFO ANT-0002] Found 36 net violations.
+
+With 1,884 diodes placed before the detailed route, the route ended clean in 28 minutes, and 36 nets were left over the ratio, against 285 after the flow's first route. An earlier flow had stopped in the maze router when it repaired antennas on the global routes (run canceller-route-1); this one did not. Repairing on the global routes, and then once more after the detailed route for what is left, is the next change to try in the flow.
 
 Not run
 -------

@@ -95,3 +95,4 @@ canceller-route-area-1b,exc_canceller,"trials from global placement to the first
 canceller-route-area-2,exc_canceller,"density 0.52 (placer 0.56), north blockage 80%: overflow 60 in the north-east, met3 25 and met4 17",,,,0.059,0.0,0.073,,60,,area-recovery.rst
 canceller-route-area-3,exc_canceller,"as canceller-route-area-2 with no track reserve on met3 and met4 (and a trial with met1 0.45, met2 0.3 as well): no overflow, 58.6% of routing resources; setup at ss -0.558 ns after the repairs on the global routes",,,,-0.558,-44.5,0.071,,0,,area-recovery.rst
 canceller-build-area-1,exc_canceller,"build of 5ae7b30 in the project's folder: global route without overflow, setup at ss -0.558 ns after its repairs; first detailed route clean, 285 antenna nets, 1,171 diodes; second detailed route ended with 178 violations and 59 antenna nets after 20 iterations (its last on one thread); first ECO pass started from there; sign-off and top not yet run",,,,-0.558,-44.5,0.071,,0,178,area-recovery.rst
+canceller-route-antenna-1,exc_canceller,"scratch trial on the global-route database of canceller-build-area-1: repair_antennas -iterations 5 -ratio_margin 30 on the global routes (1,884 diodes, 0 antenna nets), then one detailed route: 0 violations in 28 min, 36 nets over the antenna ratio",,,,,,,,0,0,area-recovery.rst
