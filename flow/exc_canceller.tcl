@@ -75,3 +75,9 @@ set clock_tree_root_fanout 4
 # met3 and met4 keep no tracks back in the canceller: with 0.1 and 0.05 its global route still
 # overflowed by 60, most of it on met3 and met4 under the test pins (run canceller-route-area-2).
 set route_adjustments {met1 0.5 met2 0.35 met3 0.0 met4 0.0}
+
+# Antennas are repaired on the global routes, in five iterations, and once more after the
+# detailed route for what is left (run canceller-route-antenna-1: 1,884 diodes, then one clean
+# detailed route with 36 nets over the ratio).
+set global_antenna_repair 1
+set global_antenna_iterations 5

@@ -77,13 +77,19 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
 
-# Antennas are repaired on the detailed routes. Repair on the global routes re-routed every
-# net that the diodes' legalization moved, in the congested maze router, and had not ended
-# after 20 minutes on the canceller's 180 violating nets. A level with room for it repairs here
-# too, since only this repair can lift a long run to a higher layer (a jumper). The SRAM and
-# canceller inputs carry the gate area from the run-time LEF copies.
+# Antennas are repaired on the global routes where a level asks for it, since only this repair
+# can lift a long run to a higher layer (a jumper), and its diodes are placed before the detailed
+# route rather than forcing a second one. On the recovered canceller, repair on the detailed
+# routes placed 1,171 diodes after a clean first route, and the second route did not converge in
+# 20 iterations (178 violations, run canceller-build-area-1); five iterations here placed 1,884
+# and one detailed route then ended clean with 36 nets left (run canceller-route-antenna-1).
+# An older canceller stopped in the maze router in this repair (run canceller-route-1). The SRAM
+# and canceller inputs carry the gate area from the run-time LEF copies.
 if {[info exists global_antenna_repair] && $global_antenna_repair} {
-    repair_antennas $diode_cell -iterations 3 -ratio_margin 30
+    if {![info exists global_antenna_iterations]} {
+        set global_antenna_iterations 3
+    }
+    repair_antennas $diode_cell -iterations $global_antenna_iterations -ratio_margin 30
 }
 check_antennas -report_file $report_dir/route_antenna_global.rpt
 
