@@ -31,22 +31,23 @@ endef
 build/%/synth.hash: FORCE
 	$(call inputs_hash,flow/scripts/synth.tcl $(wildcard flow/scripts/abc*.script) $(kit) flow/$*.tcl $(sort $(wildcard rtl/*.v)))
 
+# Every session of the top loads the canceller's Liberty views, and its global placement is
+# timing-driven, so the top's stages depend on those views from the floorplan on.
+block_views = $(if $(filter $(TOP),$(1)),$(foreach corner,ss tt ff,build/$(BLOCK)/$(BLOCK)_$(corner).lib))
+
 build/%/floorplan.hash: build/%/synth.v FORCE
 	$(call inputs_hash,flow/scripts/floorplan.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< \
-	    $(if $(filter $(TOP),$*),build/$(BLOCK)/$(BLOCK).lef))
+	    $(if $(filter $(TOP),$*),build/$(BLOCK)/$(BLOCK).lef) $(call block_views,$*))
 
 build/%/pdn.hash: build/%/floorplan.odb FORCE
-	$(call inputs_hash,flow/scripts/pdn.tcl $(session) flow/$*.tcl $<)
+	$(call inputs_hash,flow/scripts/pdn.tcl $(session) flow/$*.tcl $< $(call block_views,$*))
 
 build/%/global_place.hash: build/%/pdn.odb FORCE
 	$(call inputs_hash,flow/scripts/global_place.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< \
-	    ,TIMING_DRIVEN=$(TIMING_DRIVEN))
+	    $(call block_views,$*),TIMING_DRIVEN=$(TIMING_DRIVEN))
 
 build/%/scan.hash: build/%/global_place.odb FORCE
-	$(call inputs_hash,flow/scripts/scan.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $<)
-
-# from placement on, the top is timed with the canceller's views
-block_views = $(if $(filter $(TOP),$(1)),$(foreach corner,ss tt ff,build/$(BLOCK)/$(BLOCK)_$(corner).lib))
+	$(call inputs_hash,flow/scripts/scan.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< $(call block_views,$*))
 
 build/%/place.hash: build/%/scan.odb FORCE
 	$(call inputs_hash,flow/scripts/place.tcl $(session) flow/$*.tcl constraints/$*.func.sdc $< $(call block_views,$*))
