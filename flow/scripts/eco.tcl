@@ -185,7 +185,17 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
+# The detailed router keeps every net whose wires are left in place and routes the rest. Where
+# the incremental global route of the changed nets finds overflow, it also takes the wires off
+# every net that crosses the overflowing tiles and routes those again, unless congestion is
+# allowed: on the recovered canceller that took the wires off 382 nets that the ECO never
+# changed, in the congested north-east corner, and the detailed route then started from 21,764
+# violations and stood at 417 on one thread after two hours, where the same database routed
+# again unchanged ended clean in 21 seconds (run canceller-build-area-2). The incremental
+# routes therefore allow congestion, so that only the changed nets lose their wires, and the
+# detailed router resolves what overflow their guides leave. The setting stays for the antenna
+# repairs below, which route their diodes' nets incrementally too.
+global_route -start_incremental -allow_congestion
 
 # Cells that an earlier stage resized in place can overlap their neighbours. Legalization moves
 # them, and their nets are routed again with the ECO's own changes (12 such cells at the top
@@ -500,7 +510,7 @@ if {[dict size $touched]} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     # The router can stop on a pin without an access point on a net next to the changes
     # (DRT-1231). That net loses its wires too, and the routing starts again.
     set route_args [list -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter 20 -verbose 1]
@@ -541,7 +551,7 @@ if {[dict size $touched]} {
         }
     }
 } else {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 }
 
 # antennas
