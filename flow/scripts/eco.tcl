@@ -193,8 +193,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # violations and stood at 417 on one thread after two hours, where the same database routed
 # again unchanged ended clean in 21 seconds (run canceller-build-area-2). The incremental
 # routes therefore allow congestion, so that only the changed nets lose their wires, and the
-# detailed router resolves what overflow their guides leave. The setting stays for the antenna
-# repairs below, which route their diodes' nets incrementally too.
+# detailed router resolves what overflow their guides leave. The antenna repairs below route
+# their diodes' nets incrementally too and take the same flag; without it the guides that a
+# repair saved in the overflowing tiles were marked congested and the detailed router refused
+# them (DRT-0352, run canceller-build-area-2).
 global_route -start_incremental -allow_congestion
 
 # Cells that an earlier stage resized in place can overlap their neighbours. Legalization moves
@@ -561,7 +563,7 @@ if {[dict size $touched]} {
 # which the second pass repairs.
 set route_args [list -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter 20 -verbose 1]
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas $diode_cell -ratio_margin 30
+    repair_antennas $diode_cell -ratio_margin 30 -allow_congestion
     detailed_route {*}$route_args
 }
 check_antennas -report_file $report_dir/${eco_name}_antenna.rpt
