@@ -424,7 +424,7 @@ Routing
 
 The global router takes signals on met1 to met4 and clocks on met3 and met4, and met5 carries power only. flow/scripts/global_route.tcl holds back part of each layer's tracks for pin access (met1 0.5, met2 0.35, met3 0.1, met4 0.05; with 0.2 and 0.15 on met3 and met4 the top overflowed by 20 at the SRAMs' control pins, run core-route-3). The canceller sets its own (route_adjustments), with nothing held back on met3 and met4 and routes with up to 100 congestion iterations. It reports setup at ss on the global routes, repairs slew and load, setup and hold, legalizes, and routes every net again. An incremental re-route of the moved nets had not ended after 15 minutes on the canceller, where the full route takes about 3 (run canceller-route-1).
 
-The new routes can detour round congestion, on the canceller up to 1.5 mm on a net of 180 um (run signoff-canceller-2), and no repair has seen them yet. The stage therefore repairs slew and load once more on these final routes. Every cell placed so far is locked while the new cells are legalized, and the nets of the new and changed cells are routed again incrementally. reports/global_route_electrical.rpt lists the violations that remain. Antennas are checked on the global routes (reports/route_antenna_global.rpt). The canceller does not repair them there, because the repair's re-route in the congested maze router had not ended after 20 minutes on its 180 violating nets. The top sets global_antenna_repair and runs repair_antennas there with three iterations and a 30% ratio margin, since only this repair can lift a long run to a higher layer (a jumper). Its scan inputs and transmit samples into the canceller kept antenna misses on met2 with 22 diodes each after the detailed routes' repair alone (17 nets, run signoff-core-2).
+The new routes can detour round congestion, on the canceller up to 1.5 mm on a net of 180 um (run signoff-canceller-2), and no repair has seen them yet. The stage therefore repairs slew and load once more on these final routes. Every cell placed so far is locked while the new cells are legalized, and the nets of the new and changed cells are routed again incrementally. reports/global_route_electrical.rpt lists the violations that remain. Antennas are checked on the global routes (reports/route_antenna_global.rpt). A level that sets global_antenna_repair runs repair_antennas there with a 30% ratio margin and the number of iterations that global_antenna_iterations gives (three by default), since only this repair can lift a long run to a higher layer (a jumper), and its diodes are placed before the detailed route instead of forcing a second one. The canceller does so with five iterations. Release 1.1's canceller had not repaired there, because the repair's re-route in the congested maze router had not ended after 20 minutes on its 180 violating nets (run canceller-route-1). On the recovered canceller, repair on the detailed routes alone placed 1,171 diodes after a clean first route, and the second route ended after 20 iterations with 178 violations (run canceller-build-area-1); with five iterations on the global routes the repair placed 1,868 diodes and 92 jumpers, the first detailed route ended clean in 28 minutes, and the one round after it placed 122 diodes for 32 nets and routed clean again in 21 minutes with 7 nets left for the ECO (run canceller-build-area-2). The top runs three iterations. Its scan inputs and transmit samples into the canceller kept antenna misses on met2 with 22 diodes each after the detailed routes' repair alone (17 nets, run signoff-core-2).
 
 flow/scripts/route.tcl runs detailed_route on the global route's guides for at most 20 passes and saves route_first.odb. When check_antennas then finds a violation, one round of repair_antennas with sky130_fd_sc_hd__diode_2 (30% ratio margin) and a second detailed route follows. Each round routes the whole level again. The run-time copies of the SRAM LEFs and the canceller's LEF give every input an antenna gate area of 0.06 um2, which the kit's and the abstract's LEFs leave out, so that the repair sees the nets into the macros.
 
@@ -441,7 +441,7 @@ flow/scripts/eco.tcl reads the routed database with those parasitics and reports
 #. Macro outputs over their load limit. An SRAM's read data pin allows 27.6 fF, and repair_design left one read data net that the router took round the crowded strip beside the SRAM's pins (54 fF of wire for loads 45 um away, 66.9 fF at the pin in run signoff-core-11). Every macro pin that the timing check lists over its capacitance limit gets a buf_4 beside it, which takes over all of the net's loads.
 #. repair_design on the extracted parasitics, then setup repair and hold repair. These repairs buffer and size along the straight line between a net's pins, and see the nets that this stage has changed without extracted wires.
 #. Legalization. Every cell that was placed before the stage is locked, and the new and resized cells are placed with one free site on each side, so that the routed neighbours' pins keep their access points. Without the padding the router stopped on DRT-1231 beside new cells.
-#. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires.
+#. Routing. Every signal and clock net of an added, resized or moved cell, and every leaf that lost sinks to a twin, loses its wires, and so does every other net with a wire on li1 or met1 (a segment or a via) within 0.2 um of such a cell, which would otherwise short to the cell's pins and rails. The router left such shorts in place (557 after 20 passes on the canceller, run canceller-eco-1b). These nets are routed again by the global router (incrementally) and the detailed router (20 passes), while the other nets keep their wires. The incremental global routes allow congestion (-allow_congestion). Without it, where the changed nets' new routes overflow, the global router also takes the wires off every net that crosses the overflowing tiles and routes those again: on the recovered canceller's first pass that was 382 nets that the ECO had not changed, all in the congested north-east corner, and the detailed route started from 21,764 violations and stood at 417 after two hours, its last iterations on one thread (run canceller-build-area-2). The same routed database routed again without changes ended clean in 21 seconds, since the detailed router keeps the wires it is given. With congestion allowed only the changed nets lose their wires, and the detailed router resolves the overflow that their guides leave; the same pass then started from 2,439 violations. The antenna repairs that follow route their diodes' nets incrementally too and take the same flag: without it the guides that the first repair saved in the overflowing tiles were marked congested, and the detailed router refused them (DRT-0352, run canceller-build-area-2).
 #. Antennas. While check_antennas finds a violation, up to three rounds of diode repair and detailed routing follow (reports/eco_antenna.rpt).
 
 The ECO then runs again, each pass (ECO_PASS=2, 3 and at the top 4) on the extraction of the pass before. A pass's repairs see a twin's new nets, and the diodes and routes of its antenna rounds, without extracted wires, and its routing can take a long net that crossed a new cell round the canceller again. In run signoff-core-3, with one pass, a twin left three correlator endpoints 0.094 ns short of hold at ff, and diodes added after the slew repair left three nets over 1 ns at ss. After two passes, three long nets rerouted by the second pass were over 1 ns at ss (worst 1.648 ns, run core-eco-5). With three passes the third found no net over 0.95 ns, and sign-off found none over 1 ns (worst 0.658 ns at ss, run signoff-core-7). On the release 1.1 canceller, whose clock gate clones leave less room, the third pass buffered a net that the second pass had left at 2.164 ns half way along its route, and the new routes left one net pair at 2.664 ns at ss, which only sign-off saw (run signoff-canceller-10). At the top a fourth pass repairs on the extraction of the third pass's routes, and the finish stage reads eco4.odb there. The canceller finishes from eco3.odb, because in the dense corner under its test pins each later pass rerouted into new long nets: a fourth pass left 20 pins over 1 ns and one clock pin at 218 ps at tt (runs canceller-eco-3 and signoff-canceller-11). The last pass's own changes are seen by sign-off only.

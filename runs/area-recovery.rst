@@ -288,6 +288,22 @@ A trial from the same global-route database (canceller-route-antenna-1, a scratc
 
 With 1,884 diodes placed before the detailed route, the route ended clean in 28 minutes, and 36 nets were left over the ratio, against 285 after the flow's first route. An earlier flow had stopped in the maze router when it repaired antennas on the global routes (run canceller-route-1); this one did not. Repairing on the global routes, and then once more after the detailed route for what is left, is the next change to try in the flow.
 
+Build with antenna repair on the global routes (canceller-build-area-2)
+-----------------------------------------------------------------------
+
+Commit 810bdd7 moved the canceller's antenna repair onto the global routes (global_antenna_repair with five iterations, flow/exc_canceller.tcl). Since the level's settings file is an input of every stage, the build in the project's folder (8 threads) ran again from synthesis; it repeated the stages up to the tree figure for figure (after the tree: setup +0.059 ns and hold +0.341 ns at ss, hold +0.073 ns at ff, as in canceller-build-area-1). The global route stage ended with setup at ss -0.529 ns (TNS -47.1 ns) and hold +0.406 / +0.161 / +0.085 ns at ss / tt / ff, and its antenna repair ran as in the trial::
+
+   [INFO GRT-0012] Found 564 antenna violations.
+   [INFO GRT-0015] Inserted 1347 diodes.
+   [INFO GRT-0302] Inserted 64 jumpers for 55 nets.
+   ...
+   [INFO GRT-0015] Inserted 31 diodes.
+   [INFO ANT-0002] Found 5 net violations.
+
+1,868 diodes and 92 jumpers in five iterations, 5 nets left over the ratio on the global routes. The first detailed route ended with no violation in 28 minutes (23,318 violations after its first iteration). check_antennas then found 32 nets, the route stage's one round placed 122 diodes, and the second detailed route ended clean in 21 minutes (from 10,240 violations), with 7 nets over the ratio left for the ECO. The route stage took 55 minutes, against 3 hours 10 minutes with 178 violations left in canceller-build-area-1.
+
+On the routed database with extracted parasitics the ECO's first pass found setup +0.088 / +4.456 / +5.717 ns and hold +0.372 / +0.157 / +0.081 ns at ss / tt / ff. It buffered seven nets over 0.95 ns at ss half way along their routes (the worst 1.831 ns) and repaired five slew violations, and 62 nets lost their wires. Its detailed route then started from 21,764 violations and was at 417 after two hours, its last iterations of 13 minutes each on one thread; the pass was stopped there. The cause was found in the incremental global route: where the changed nets' new routes overflow, the global router also takes the wires off every net that crosses the overflowing tiles and routes those again, and here that was 382 nets that the ECO had not changed, all in the north-east corner (their guides before and after the pass were compared net by net in a scratch session). The same routed database, routed again without changes in a scratch session, ended with no violation in 21 seconds, so the detailed router does keep the wires it is given. With -allow_congestion on the ECO's incremental global routes (commit edcde43) only the changed nets lose their wires: a scratch run of the first pass started its detailed route from 2,439 violations and ended clean in about 12 minutes, and the flow's first pass followed the same sequence (2,439, 599, 442, 251, 150, 85, 77, 76 after the first eight iterations).
+
 Not run
 -------
 

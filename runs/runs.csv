@@ -96,3 +96,5 @@ canceller-route-area-2,exc_canceller,"density 0.52 (placer 0.56), north blockage
 canceller-route-area-3,exc_canceller,"as canceller-route-area-2 with no track reserve on met3 and met4 (and a trial with met1 0.45, met2 0.3 as well): no overflow, 58.6% of routing resources; setup at ss -0.558 ns after the repairs on the global routes",,,,-0.558,-44.5,0.071,,0,,area-recovery.rst
 canceller-build-area-1,exc_canceller,"build of 5ae7b30 in the project's folder: global route without overflow, setup at ss -0.558 ns after its repairs; first detailed route clean, 285 antenna nets, 1,171 diodes; second detailed route ended with 178 violations and 59 antenna nets after 20 iterations (its last on one thread); first ECO pass started from there; sign-off and top not yet run",,,,-0.558,-44.5,0.071,,0,178,area-recovery.rst
 canceller-route-antenna-1,exc_canceller,"scratch trial on the global-route database of canceller-build-area-1: repair_antennas -iterations 5 -ratio_margin 30 on the global routes (1,884 diodes, 0 antenna nets), then one detailed route: 0 violations in 28 min, 36 nets over the antenna ratio",,,,,,,,0,0,area-recovery.rst
+canceller-build-area-2,exc_canceller,"build of 810bdd7 in the project's folder (antenna repair on the global routes, five iterations): 1,868 diodes and 92 jumpers, route stage clean in 55 min (7 antenna nets left); first ECO pass's detailed route stalled at 417 violations after 2 h (382 unchanged nets lost their wires in the incremental global route), stopped; rerun with -allow_congestion (edcde43, d439fe2)",,,,-0.529,-47.1,0.085,,0,0,area-recovery.rst
+canceller-eco-allow-1,exc_canceller,"scratch trials on the route database of canceller-build-area-2: routed again unchanged 0 violations in 21 s; first ECO pass with -allow_congestion on the incremental routes from 2,439 violations to 0 in about 12 min, then DRT-0352 in the antenna round; antenna round with repair_antennas -allow_congestion (7 nets, 38 diodes) from 1,688 violations to 110 in 5 iterations",,,,,,,,,,area-recovery.rst
