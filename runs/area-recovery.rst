@@ -304,6 +304,9 @@ Commit 810bdd7 moved the canceller's antenna repair onto the global routes (glob
 
 On the routed database with extracted parasitics the ECO's first pass found setup +0.088 / +4.456 / +5.717 ns and hold +0.372 / +0.157 / +0.081 ns at ss / tt / ff. It buffered seven nets over 0.95 ns at ss half way along their routes (the worst 1.831 ns) and repaired five slew violations, and 62 nets lost their wires. Its detailed route then started from 21,764 violations and was at 417 after two hours, its last iterations of 13 minutes each on one thread; the pass was stopped there. The cause was found in the incremental global route: where the changed nets' new routes overflow, the global router also takes the wires off every net that crosses the overflowing tiles and routes those again, and here that was 382 nets that the ECO had not changed, all in the north-east corner (their guides before and after the pass were compared net by net in a scratch session). The same routed database, routed again without changes in a scratch session, ended with no violation in 21 seconds, so the detailed router does keep the wires it is given. With -allow_congestion on the ECO's incremental global routes (commit edcde43) only the changed nets lose their wires: a scratch run of the first pass started its detailed route from 2,439 violations and ended clean in about 12 minutes, and the flow's first pass followed the same sequence (2,439, 599, 442, 251, 150, 85, 77, 76 after the first eight iterations).
 
+The first antenna round after that route then stopped: the guides that repair_antennas saved in the overflowing tiles were marked congested, and the detailed router refused them (DRT-0352). repair_antennas takes -allow_congestion as well (commit d439fe2); a scratch round on the route stage's database (7 nets, 38 diodes) then routed clean in 7 minutes with 2 nets left. Rebuilt from the ECO with both changes, the first pass routed its changes clean, and its three antenna rounds placed 54, 16 and 9 diodes, each followed by a clean detailed route of 12 to 15 minutes, leaving 3 nets over the ratio for the second pass. The second pass found setup +0.090 / +4.453 / +5.715 ns and hold +0.376 / +0.160 / +0.082 ns at ss / tt / ff on the first pass's extraction, changed no net, and started its antenna rounds with 3 nets and 5 diodes. Each antenna round costs a detailed route of the changed region, and each route leaves a few nets over the ratio again, so the rounds, not the timing repairs, now take most of an ECO pass. The canceller's third pass, its sign-off and the whole top were still to run when this was written.
+
+
 Not run
 -------
 
