@@ -304,7 +304,57 @@ Commit 810bdd7 moved the canceller's antenna repair onto the global routes (glob
 
 On the routed database with extracted parasitics the ECO's first pass found setup +0.088 / +4.456 / +5.717 ns and hold +0.372 / +0.157 / +0.081 ns at ss / tt / ff. It buffered seven nets over 0.95 ns at ss half way along their routes (the worst 1.831 ns) and repaired five slew violations, and 62 nets lost their wires. Its detailed route then started from 21,764 violations and was at 417 after two hours, its last iterations of 13 minutes each on one thread; the pass was stopped there. The cause was found in the incremental global route: where the changed nets' new routes overflow, the global router also takes the wires off every net that crosses the overflowing tiles and routes those again, and here that was 382 nets that the ECO had not changed, all in the north-east corner (their guides before and after the pass were compared net by net in a scratch session). The same routed database, routed again without changes in a scratch session, ended with no violation in 21 seconds, so the detailed router does keep the wires it is given. With -allow_congestion on the ECO's incremental global routes (commit edcde43) only the changed nets lose their wires: a scratch run of the first pass started its detailed route from 2,439 violations and ended clean in about 12 minutes, and the flow's first pass followed the same sequence (2,439, 599, 442, 251, 150, 85, 77, 76 after the first eight iterations).
 
-The first antenna round after that route then stopped: the guides that repair_antennas saved in the overflowing tiles were marked congested, and the detailed router refused them (DRT-0352). repair_antennas takes -allow_congestion as well (commit d439fe2); a scratch round on the route stage's database (7 nets, 38 diodes) then routed clean in 7 minutes with 2 nets left. Rebuilt from the ECO with both changes, the first pass routed its changes clean, and its three antenna rounds placed 54, 16 and 9 diodes, each followed by a clean detailed route of 12 to 15 minutes, leaving 3 nets over the ratio for the second pass. The second pass found setup +0.090 / +4.453 / +5.715 ns and hold +0.376 / +0.160 / +0.082 ns at ss / tt / ff on the first pass's extraction, changed no net, and started its antenna rounds with 3 nets and 5 diodes. Each antenna round costs a detailed route of the changed region, and each route leaves a few nets over the ratio again, so the rounds, not the timing repairs, now take most of an ECO pass. The canceller's third pass, its sign-off and the whole top were still to run when this was written.
+The first antenna round after that route then stopped: the guides that repair_antennas saved in the overflowing tiles were marked congested, and the detailed router refused them (DRT-0352). repair_antennas takes -allow_congestion as well (commit d439fe2); a scratch round on the route stage's database (7 nets, 38 diodes) then routed clean in 7 minutes with 2 nets left. Rebuilt from the ECO with both changes, the first pass routed its changes clean, and its three antenna rounds placed 54, 16 and 9 diodes, each followed by a clean detailed route of 12 to 15 minutes, leaving 3 nets over the ratio for the second pass. The second pass found setup +0.090 / +4.453 / +5.715 ns and hold +0.376 / +0.160 / +0.082 ns at ss / tt / ff on the first pass's extraction, changed no net, and started its antenna rounds with 3 nets and 5 diodes. Each antenna round costs a detailed route of the changed region, and each route leaves a few nets over the ratio again, so the rounds, not the timing repairs, now take most of an ECO pass. The second pass's antenna round placed 5 diodes, routed clean and left no net over the ratio, and the third pass found nothing to change. The finish stage, GDS and the Liberty views followed (about 2 hours 40 minutes for the level from synthesis, not counting the stopped pass).
+
+Sign-off of the recovered canceller (signoff-canceller-17)
+----------------------------------------------------------
+
+``signoff run signoff/exc_canceller.toml --record`` on that build in the project's folder failed on one check, clocks::
+
+   FAIL  clocks       9 of 10 items passed
+           fail port_skew/func/ss_100C_1v60/clk_smp: 0.37603 ns (at most 0.3), u_coef.coef_q[444]_reg/CLK at 2.741, mean 2.365; 23 of 2865 port registers over
+   SIGNOFF FAIL exc_canceller (not signed off): 26 passed; failed: clocks
+
+Every other check passed, DRC, LVS, antenna, IR, slack and electrical among them. The figures it wrote to runs/signoff.csv were not committed, since the run did not pass. Against release 1.1 (signoff-canceller-16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (signoff-canceller-16)
+     - recovered (signoff-canceller-17)
+   * - synthesized cells
+     - 33,138
+     - 20,192
+   * - placed cells
+     - 36,872
+     - 26,534
+   * - cell area, um2
+     - 310,094
+     - 326,123
+   * - power at tt over the workload, mW
+     - 23.2
+     - 29.2 (clock 13.9, combinational 10.9, sequential 4.3)
+   * - setup func ss / tt / ff, ns
+     - +0.911 / +4.848 / +5.944
+     - +0.085 / +4.903 / +5.974
+   * - hold ss / tt / ff, ns
+     - +0.461 / +0.202 / +0.095
+     - +0.428 / +0.161 / +0.082
+   * - clock-pin slew at tt, ps
+     - 140.2
+     - 117.7
+   * - port registers from the mean clock arrival, ss / tt / ff, ns (limit 0.3)
+     - within
+     - 0.376 / 0.197 / 0.119
+   * - IR drop
+     - 0.023%
+     - 0.021%
+
+The count fell by 28% as placed, but the cell area rose by 5% and the power at tt by 26%; where that comes from (cell sizes chosen by the area script's upsizing and by the repairs, the clock tree and gate clones of the new placement, or switching in the Booth recoding) has not been analysed.
+
+The late registers sit behind one branch of the tree: at ss the root clkbuf_16 drives 0.313 pF (slew 0.485 ns), and the level-3 clkbuf_16 of that branch (clock_tree_l3_3) 0.328 pF with eight loads, 0.749 ns, where its sibling on the path to the earliest registers drives 0.170 pF in 0.717 ns from the same root (path to u_coef.coef_q[444] read with final_spef/ss.spef in a scratch session). The level-3 span of 1,200 um that the canceller's tree settings give (flow/exc_canceller.tcl) was chosen for release 1.1's placement, where the banks sat in the south-east; with the banks spread over the north half one level-3 buffer carries a long branch. The fix has to come at the tree stage (smaller level-3 spans or fanout), so the canceller is rebuilt from its tree, and the top after it. The top's build from the canceller of this run was started to learn the top's figures; it cannot be the release build.
+
 
 
 Not run
