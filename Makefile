@@ -70,7 +70,7 @@ ECO_REPAIR ?= 1
 export ECO_REPAIR
 eco_scripts := flow/scripts/eco.tcl flow/scripts/clock_twin.tcl
 # the top's clock trim balances against the canceller's final clock arrivals
-eco_inputs = $(wildcard flow/$(1).clock_*.tcl) $(if $(filter $(TOP),$(1)),build/$(BLOCK)/clock_arrivals_ss.txt)
+eco_inputs = $(wildcard flow/$(1).clock_*.tcl flow/$(1).eco.tcl) $(if $(filter $(TOP),$(1)),build/$(BLOCK)/clock_arrivals_ss.txt)
 build/%/eco.hash: build/%/route.odb build/%/spef.done FORCE
 	$(call inputs_hash,$(eco_scripts) $(session) flow/$*.tcl constraints/$*.func.sdc $< \
 	    build/$*/spef/*.spef $(call block_views,$*) $(call eco_inputs,$*),ECO_REPAIR=$(ECO_REPAIR))

@@ -355,6 +355,35 @@ The count fell by 28% as placed, but the cell area rose by 5% and the power at t
 
 The late registers sit behind one branch of the tree: at ss the root clkbuf_16 drives 0.313 pF (slew 0.485 ns), and the level-3 clkbuf_16 of that branch (clock_tree_l3_3) 0.328 pF with eight loads, 0.749 ns, where its sibling on the path to the earliest registers drives 0.170 pF in 0.717 ns from the same root (path to u_coef.coef_q[444] read with final_spef/ss.spef in a scratch session). The level-3 span of 1,200 um that the canceller's tree settings give (flow/exc_canceller.tcl) was chosen for release 1.1's placement, where the banks sat in the south-east; with the banks spread over the north half one level-3 buffer carries a long branch. The fix has to come at the tree stage (smaller level-3 spans or fanout), so the canceller is rebuilt from its tree, and the top after it. The top's build from the canceller of this run was started to learn the top's figures; it cannot be the release build.
 
+A scratch session on the final database (canceller-twin-trial-1) made a twin of clock_tree_l3_3 with the ECO's own procedure (the twin drives the far four of its eight loads), routed the two nets incrementally, extracted at ss and read every register's arrival with derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - before: registers, mean, max (ns)
+     - with the twin
+   * - clock_tree_l3_3
+     - 1,114, 2.638, 2.880
+     - 717, 2.503, 2.730
+   * - clock_trial_twin
+     -
+     - 397, 2.490, 2.575
+   * - clock_tree_l3_1
+     - 906, 2.423, 2.609
+     - 906, 2.572, 2.757
+   * - clock_tree_l3_2
+     - 796, 2.375, 2.469
+     - 796, 2.536, 2.630
+   * - clock_tree_l3_4
+     - 787, 2.435, 2.534
+     - 787, 2.618, 2.717
+   * - all registers: mean, max, max minus mean
+     - 2.481, 2.880, 0.399
+     - 2.551, 2.757, 0.206
+
+The twin's input wire raised the root's net from 0.313 to 0.404 pF, which made the other branches about 0.15 ns later, but the late branch came in and the latest register moved earlier. The ECO now takes a twin for a clock branch over 0.4 ns at ss at its loads in the canceller (flow/exc_canceller.eco.tcl, a settings file that only the ECO reads), and never for a net fed straight from a clock port (flow/scripts/eco.tcl). The canceller is rebuilt from its ECO with these settings.
+
 
 
 Not run

@@ -1,5 +1,10 @@
 source flow/scripts/setup.tcl
 source flow/scripts/clock_twin.tcl
+# settings that only the ECO reads, kept apart from the level's settings so that changing them
+# redoes the ECO and not the stages before it
+if {[file exists flow/$design.eco.tcl]} {
+    source flow/$design.eco.tcl
+}
 
 # The first pass works on the routed database, each later one on the result of the pass before.
 set eco_pass 1
@@ -239,10 +244,29 @@ if {![info exists eco_repair] || $eco_repair} {
     # A clock branch over 0.9 ns at ss on its far buffers and gates gets a twin the same way.
     # The tree stage splits such branches before it balances the tree; this is the fallback
     # for routes that came out longer.
+    # A level can set a lower limit in its ECO settings (eco_branch_slew_limit). A net whose
+    # driver is fed straight from a clock port gets no twin: the twin would sit at its far
+    # sinks and draw the port's own net across the block.
     set branch_slew_limit 0.9
+    if {[info exists eco_branch_slew_limit]} {
+        set branch_slew_limit $eco_branch_slew_limit
+    }
     set slow [list [sta::find_scene ss]]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set from_port 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+                        set from_port 1
+                    }
+                }
+            }
+        }
+        if {$from_port} {
             continue
         }
         foreach iterm [$net getITerms] {
