@@ -384,6 +384,14 @@ A scratch session on the final database (canceller-twin-trial-1) made a twin of 
 
 The twin's input wire raised the root's net from 0.313 to 0.404 pF, which made the other branches about 0.15 ns later, but the late branch came in and the latest register moved earlier. The ECO now takes a twin for a clock branch over 0.4 ns at ss at its loads in the canceller (flow/exc_canceller.eco.tcl, a settings file that only the ECO reads), and never for a net fed straight from a clock port (flow/scripts/eco.tcl). The canceller is rebuilt from its ECO with these settings.
 
+Rebuilt from its ECO at 219963a, the first pass made that one twin and no other, and ended after three antenna rounds (7, 10 and 1 nets over the ratio after its routes); the second and third passes changed no net. ``signoff run signoff/exc_canceller.toml --record`` on that build (signoff-canceller-18, 18:02 to 18:09 UTC) passed every check::
+
+   port_skew/func/ss_100C_1v60/clk_smp 0.19846 ns (at most 0.3), u_coef.coef_q[444]_reg/CLK at 2.644, mean 2.445; 0 of 2865 port registers over
+   slew/func/tt_025C_1v80 116.73 ps (at most 150)
+   SIGNOFF PASS exc_canceller: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Setup +0.103 / +4.920 / +5.983 ns and hold +0.467 / +0.198 / +0.098 ns at ss / tt / ff in func (shift setup +27.727 / +28.648 / +29.034 ns), 26,529 cells placed, cell area 326,164 um2, power 29.2 mW at tt (clock 14.0 mW), IR drop 0.026%. Its figures are recorded in runs/signoff.csv. The top has not yet been built on this canceller, and the clean-checkout release run has not been made.
+
 
 
 Not run

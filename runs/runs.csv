@@ -100,3 +100,4 @@ canceller-build-area-2,exc_canceller,"build of 810bdd7 in the project's folder (
 canceller-eco-allow-1,exc_canceller,"scratch trials on the route database of canceller-build-area-2: routed again unchanged 0 violations in 21 s; first ECO pass with -allow_congestion on the incremental routes from 2,439 violations to 0 in about 12 min, then DRT-0352 in the antenna round; antenna round with repair_antennas -allow_congestion (7 nets, 38 diodes) from 1,688 violations to 110 in 5 iterations",,,,,,,,,,area-recovery.rst
 signoff-canceller-17,exc_canceller,"whole sign-off with --record in the project's folder on the recovered canceller built at d439fe2 (canceller-build-area-2): SIGNOFF FAIL on clocks alone, 26 passed: port registers' clock arrival at ss 0.376 ns from the mean against 0.3 (23 of 2,865, u_coef.coef_q[444] at 2.741 ns, mean 2.365, behind a level-3 clkbuf_16 driving 0.328 pF); setup +0.085 / +4.903 / +5.974 ns, hold +0.428 / +0.161 / +0.082 ns; 26,534 cells placed, cell area 326,123 um2 (1.1: 310,094), power 29.2 mW at tt (1.1: 23.2); figures not committed",26534,326123,69.4,0.085,0.0,0.082,,0,0,area-recovery.rst
 canceller-twin-trial-1,exc_canceller,"scratch session on the final database of signoff-canceller-17: a twin of clock_tree_l3_3 (4 of its 8 loads), routed incrementally and extracted at ss: that branch from 2.638 to 2.503 / 2.490 ns mean, the root net from 0.313 to 0.404 pF and the other branches about 0.15 ns later; latest register 2.880 to 2.757 ns, its distance from the mean of all registers 0.399 to 0.206 ns (arrival with derates at ss)",,,,,,,,,,area-recovery.rst
+signoff-canceller-18,exc_canceller,"whole sign-off with --record in the project's folder on the canceller rebuilt from its ECO at 219963a (one twin of clock_tree_l3_3): SIGNOFF PASS, 27 passed; port registers within 0.198 / 0.102 / 0.066 ns of the mean at ss / tt / ff; setup +0.103 / +4.920 / +5.983 ns, hold +0.467 / +0.198 / +0.098 ns; 26,529 cells placed, cell area 326,164 um2, power 29.2 mW at tt; figures recorded in runs/signoff.csv",26529,326164,69.4,0.103,0.0,0.098,,0,0,area-recovery.rst

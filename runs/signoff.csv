@@ -1,16 +1,16 @@
 name,figure,value
-exc_canceller,cell_area_um2,310094
+exc_canceller,cell_area_um2,326164
 exc_canceller,core_area_um2,481775
 exc_canceller,die_area_um2,497109
 exc_canceller,excepted_endpoints,0
 exc_canceller,exceptions,4
-exc_canceller,hold_slack_ns,0.09502
+exc_canceller,hold_slack_ns,0.097728
 exc_canceller,period_ns,11.997
-exc_canceller,power_mw,23.209
-exc_canceller,setup_slack_ns,0.910885
-exc_canceller,synth_cells,33138
-exc_canceller,timed_endpoints,21856
-exc_canceller,wire_length_um,1.23788e+06
+exc_canceller,power_mw,29.2348
+exc_canceller,setup_slack_ns,0.103057
+exc_canceller,synth_cells,20192
+exc_canceller,timed_endpoints,22948
+exc_canceller,wire_length_um,1.41209e+06
 exc_core,bench_cycles,50829
 exc_core,bench_rx_cycles_per_sample,56
 exc_core,bench_tx_cycles_per_sample,56
