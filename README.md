@@ -4,7 +4,7 @@ Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM
 
 Release 1.1. A `make signoff` from a clean checkout into an empty build folder ends in SIGNOFF PASS for exc_canceller (signoff-canceller-16) and passes every check of exc_core but its record of figures, which `--record` on the same databases then closes (signoff-core-15, SIGNOFF PASS); the project's own scripts pass, clock_report among them, so every timing, clock and layout target of the specification is met on those databases (runs/release-1.1.rst, RELEASE_NOTES.rst). clk_smp's trees are built by the flow at both levels from the sinks up, with every clock gate split into clones beside its registers, and the routed top tree is trimmed on its extracted parasitics in the ECO (specification, Clock structure). The RTL is frozen (runs/rtl-freeze.rst). Release 1.0 (509faec) stays buildable from its commit.
 
-The main branch now carries the area recovery of release 1.2, which is not yet signed off. With the same RTL, exc_canceller is synthesized from radix-4 Booth partial products and Kogge-Stone carries and mapped for area, 20,192 cells at TAPS = 32 where release 1.1 had 33,138, so both levels come to 40,976 synthesized cells against the 41,800 that lie within 10% of the specification's estimate (canceller chapter, Size, and runs/area-recovery.rst). Its placement, global route and clock trim settings changed with it, its antennas are repaired on the global routes, and the ECO's incremental routes now allow congestion so that only the nets it changes are routed again (doc/flow.rst). In the build of these settings in the project's folder the recovered canceller routed clean, with setup +0.088 ns and hold +0.081 ns at the worst corners on the extracted routes before its ECO (run canceller-build-area-2); its ECO passes, its sign-off and the whole top have not yet run to the end. The table below gives the figures of the release 1.1 build until the build of release 1.2 has been signed off.
+The main branch now carries the area recovery of release 1.2, which is not yet signed off. With the same RTL, exc_canceller is synthesized from radix-4 Booth partial products and Kogge-Stone carries and mapped for area, 20,192 cells at TAPS = 32 where release 1.1 had 33,138, so both levels come to 40,976 synthesized cells against the 41,800 that lie within 10% of the specification's estimate (canceller chapter, Size, and runs/area-recovery.rst). Its placement, global route and clock trim settings changed with it, its antennas are repaired on the global routes, and the ECO's incremental routes now allow congestion so that only the nets it changes are routed again (doc/flow.rst). In the build of these settings in the project's folder the recovered canceller passes sign-off (signoff-canceller-18, SIGNOFF PASS with `--record`): 26,529 cells placed, setup +0.103 ns at ss, hold +0.098 ns at ff, power 29.2 mW at tt against 23.2 mW in release 1.1, after the ECO's twin of one overloaded clock branch brought its port registers within 0.198 ns of the mean arrival at ss (runs/area-recovery.rst). The top has not yet been built on it, and the release run from a clean checkout has not been made. The table below gives the figures of the release 1.1 build until the build of release 1.2 has been signed off.
 
 ![exc_core routed on the L outline: nine SRAMs upright or flipped (dark), exc_canceller at the elbow beside the notch corner, registers coloured by unit](runs/exc_core-final.png)
 
