@@ -390,7 +390,7 @@ Rebuilt from its ECO at 219963a, the first pass made that one twin and no other,
    slew/func/tt_025C_1v80 116.73 ps (at most 150)
    SIGNOFF PASS exc_canceller: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
-Setup +0.103 / +4.920 / +5.983 ns and hold +0.467 / +0.198 / +0.098 ns at ss / tt / ff in func (shift setup +27.727 / +28.648 / +29.034 ns), 26,529 cells placed, cell area 326,164 um2, power 29.2 mW at tt (clock 14.0 mW), IR drop 0.026%. Its figures are recorded in runs/signoff.csv. The top has not yet been built on this canceller, and the clean-checkout release run has not been made.
+Setup +0.103 / +4.920 / +5.983 ns and hold +0.467 / +0.198 / +0.098 ns at ss / tt / ff in func (shift setup +27.727 / +28.648 / +29.034 ns), 26,529 cells placed, cell area 326,164 um2, power 29.2 mW at tt (clock 14.0 mW), IR drop 0.026%. Its figures are recorded in runs/signoff.csv. The project's own checks on that run: scripts/clock_report.tcl gives clk_smp 2.268 to 2.644 ns at ss (skew 0.375), 1.265 to 1.461 ns at tt (0.197) and 0.838 to 0.968 ns at ff (0.130) behind the canceller's own pin, PASS (release 1.1: 2.081 to 2.493 ns at ss, skew 0.411); scripts/hold_area.tcl gives 46 hold-repair cells, 0.141% of the cell area at every corner, PASS. The top has not yet been built on this canceller, and the clean-checkout release run has not been made.
 
 
 
