@@ -260,12 +260,12 @@ Release 1.2 changed the canceller's synthesis recipe, which changed the Size sec
      - high
      - The Size section said the area mapping leaves only short paths and that the target was met, while its own placed run was 0.151 ns short at ss.
      - The section now states the placed miss and where it is, and that the repairs after the tree and on the routes must close it. The routed block's slack comes from its sign-off.
-     - canceller-place-area-3, the canceller's sign-off in the release build
+     - canceller-place-area-3, signoff-canceller-19 (the release 1.2 run)
    * - R2
      - medium
      - The requirements count about 38,000 cells as placed, but the size was judged on synthesized counts before scan, with 824 cells of margin for the tree, scan, hold and repair.
-     - The synthesized counts are judged against 10% of the estimate, and the placed counts of both levels and the level check's count are given beside them in the README. The placed count stays in the pending list while it is above the estimate.
-     - the release record (cells per level synthesized and placed), signoff/pending
+     - The synthesized counts are judged against 10% of the estimate, and the placed counts of both levels and the sign-off size check's count are given beside them in the README. The placed count stays in the pending list while it is above the estimate.
+     - runs/release-1.2.rst (cells per level synthesized and placed, signoff-canceller-19 and signoff-core-17), signoff/pending
    * - R3
      - medium
      - The reason given against a third multiplier stage was wrong: the update loop need not grow, because mu_e is ready two cycles before the update multiplier uses it, and a third FIR stage would move e(n) to slot cycle 53.
@@ -320,7 +320,7 @@ The top's tree and its trim changed for release 1.2 (sink groups split at the ma
      - high
      - The removal of clk_adc root buffers stops when the crossing skew would pass 0.55 ns. With a clk_smp crossing register at 3.45 ns and a last buffer of 0.25 ns (estimate), the buffer stays and clk_adc's latest register stays over 3.0 ns, although removing it would have met both limits (skew 0.58 ns).
      - No change in this release. The two limits can conflict. The trim then keeps the crossing skew within 0.55 ns and leaves clk_adc's insertion over its limit, and clock_report fails that miss on the routed database. The crossing registers of clk_smp lie beside the ADC pins, near the root: 3.071 to 3.225 ns at ss against the top's latest of 3.476 ns, and one buffer of 0.21 ns came out with clk_adc's latest at 2.958 ns and the skew at 0.338 ns.
-     - clock_report of exc_core at ss, tt and ff (signoff-core-16 and the release run)
+     - clock_report of exc_core at ss, tt and ff (signoff-core-16 and signoff-core-17, the release 1.2 run)
    * - F2
      - high
      - With a clk_smp crossing register at the top's latest (3.476 ns) and clk_adc's crossing registers spread by 0.15 ns (estimate) under its 2.95 ns cap, the crossing skew would be about 0.64 ns, and no rule could close it, since clk_smp sinks are only delayed.

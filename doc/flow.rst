@@ -529,7 +529,7 @@ make converter-timing runs scripts/converter_timing.tcl in OpenSTA. At each of s
 Checks of the floorplan
 -----------------------
 
-scripts/check_floorplan.tcl reads a placed database and the level's settings and checks them against the plan. scripts/utilization.tcl gives the utilization over the L, with the canceller's standard cells read from its own database.
+scripts/check_floorplan.tcl reads a placed database and the level's settings and checks them against the plan. scripts/utilization.tcl gives the utilization over the L, with the canceller's standard cells read from its own database. scripts/cell_kinds.tcl counts a database's standard cells by kind of master (scan registers, clock cells, buffers and delay cells, antenna diodes, other logic), without taps, fill and decap.
 
 .. list-table::
    :header-rows: 1

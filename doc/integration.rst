@@ -81,7 +81,7 @@ Clocks
 
 clk_adc rises with every second rising edge of clk_smp, and every path between the two is timed single-cycle against that phase at the block's pins. The chip must deliver both clocks to the block's pins with the edge alignment that the synthesizer gives them. The converters take their clocks straight from the synthesizer, and the ADC and DAC budgets are counted from clk_adc and clk_smp at the block's pins. Any difference in arrival between a converter's clock pin and the block's clock pin therefore comes off those budgets, so the chip must route each clock to the converter and to the block with matched delay. clk_stl and clk_ring are asynchronous to clk_smp and to each other, and their budgets are counted from their own trees inside the block, which the Liberty views include.
 
-Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-15 and signoff-canceller-16, the release 1.1 build, in ns):
+Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-17 and signoff-canceller-19, the release 1.2 run, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +91,27 @@ Insertion delay from each clock pin to the registers, as routed (scripts/clock_r
      - tt
      - ff
    * - clk_smp, registers of both levels
-     - 2.931 to 3.379
-     - 1.609 to 1.917
-     - 1.060 to 1.251
+     - 2.950 to 3.476
+     - 1.634 to 1.960
+     - 1.083 to 1.291
    * - clk_smp, SRAM clock pins
-     - 3.005 to 3.309
-     - 1.676 to 1.866
-     - 1.109 to 1.225
+     - 3.069 to 3.262
+     - 1.713 to 1.828
+     - 1.139 to 1.196
    * - clk_adc
-     - 2.830 to 2.958
-     - 1.546 to 1.637
-     - 1.018 to 1.087
+     - 2.831 to 2.958
+     - 1.552 to 1.637
+     - 1.022 to 1.088
    * - clk_stl
-     - 1.617 to 1.942
-     - 0.883 to 1.064
-     - 0.586 to 0.709
+     - 1.630 to 1.964
+     - 0.890 to 1.075
+     - 0.589 to 0.713
    * - clk_ring
-     - 1.742 to 2.076
-     - 0.953 to 1.167
-     - 0.621 to 0.775
+     - 1.687 to 1.988
+     - 0.915 to 1.119
+     - 0.597 to 0.747
 
-Every clock is within the specification's insertion limits (3.5 ns on clk_smp, 3.0 ns on the others) and every domain within the skew limit of 0.6 ns. clk_adc's latest register is 0.042 ns under its limit at ss. The canceller's registers lie 2.081 to 2.493 ns behind its own clk_smp pin at ss when a buf_4 drives that pin.
+Every clock is within the specification's insertion limits (3.5 ns on clk_smp, 3.0 ns on the others) and every domain within the skew limit of 0.6 ns. clk_adc's latest register is 0.042 ns under its limit at ss, and clk_smp's 0.024 ns under its own. The canceller's registers lie 2.268 to 2.644 ns behind its own clk_smp pin at ss when a buf_4 drives that pin.
 
 Port budgets
 ------------
@@ -187,7 +187,7 @@ At power-up the clocks are started, the four resets are asserted together and th
 Test
 ----
 
-The block has full scan with 16 chains. Each chain lies in one clock domain and is shifted by that domain's clock, so no chain needs a lockup latch. scan_in[7:0] run straight into exc_canceller, whose eight chains run between them and scan_out[7:0]. The lengths below are those of the chains as stitched in the databases of runs signoff-canceller-2 and signoff-core-1.
+The block has full scan with 16 chains. Each chain lies in one clock domain and is shifted by that domain's clock, so no chain needs a lockup latch. scan_in[7:0] run straight into exc_canceller, whose eight chains run between them and scan_out[7:0]. The lengths below are those of the chains as stitched in the databases of runs signoff-canceller-2 and signoff-core-1, and the release 1.2 run's scan shift (signoff-canceller-19 and signoff-core-17) shifted every chain through at the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ The block has one supply pair, vccd1 and vssd1, and its supply pins are its met5
 
 The specification's static IR-drop limit of 3% per rail is shared as 2% inside exc_core and 1% inside exc_canceller, because the drops of the two levels add. Both levels' drops are counted from their own supply pins, with each SRAM taken at 3 mW, so the drop of the chip's network up to the block's met5 pins is the chip's to budget.
 
-In signoff-core-7 and signoff-canceller-9 the static drop was 0.033% inside exc_core and 0.015% inside exc_canceller (0.047% together), and the core drew 89.8 mW at tt over the bench's sustained workload (test=workload), of which the canceller took 19.9 mW in its own run; the SRAMs enter at their typical-only views, so these figures are estimates.
+In the release 1.2 run (signoff-core-17 and signoff-canceller-19) the static drop was 0.029% inside exc_core and 0.026% inside exc_canceller (0.055% together), and the core drew 103.2 mW at tt over the bench's sustained workload (test=workload), with the canceller counted at the 29.2 mW of its own run; the SRAMs enter at their typical-only views, so these figures are estimates.
 
 Converter timing views
 ----------------------
@@ -282,4 +282,4 @@ Timing inside the block rests on the SRAMs' typical-only views, which the constr
 Open items
 ----------
 
-In the release 1.1 build (runs signoff-canceller-16 and signoff-core-15) the sign-off command passed both levels in both modes at every corner, and the project's own checks passed. The one open item, in signoff/pending, is the cell count: about 53,900 synthesized cells in both levels against the specification's estimate of about 38,000.
+In the release 1.2 run from a clean checkout (runs signoff-canceller-19 and signoff-core-17) the sign-off command passed both levels in both modes at every corner, and the project's own checks passed. The one open item in signoff/pending is the cell count as placed: the levels synthesize to 40,966 cells, within 10% of the specification's estimate of about 38,000, but place 55,364 without taps and fill. Setup at ss has 20 ps inside the top, on the STL FIFO's empty flag path, a path between registers of the block that the chip's drivers and loads do not change.

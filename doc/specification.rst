@@ -117,7 +117,7 @@ The counts below are cells before scan and without the SRAM macros, from the net
      - 34,500
      - 40,976
 
-Both levels together stay within 10% of the specified 38,000 cells (41,800), and so does the canceller within 10% of its half (20,900). The delay mapping is kept for exc_core, whose paths to the SRAMs and the converter ports use most of the cycle at ss, and the canceller chapter gives the trial synthesis at TAPS = 32, 40 and 48 with its recipe. Every TAPS from 32 to 48 puts the canceller above its share of about 19,000 cells (a tap costs 172 to 196 cells), so TAPS = 32, the lowest allowed, remains in the RTL. The requirements count cells as placed. Scan, the clock tree, repair and hold buffers, antenna diodes and the clock trim add to these counts: in the builds of release 1.2 in the project's folder the canceller places 26,529 cells and the rest of exc_core 28,835 without taps and fill, and the sign-off's level check counts 38,978 logic cells in both levels (runs signoff-canceller-18 and signoff-core-16).
+Both levels together stay within 10% of the specified 38,000 cells (41,800), and so does the canceller within 10% of its half (20,900). The delay mapping is kept for exc_core, whose paths to the SRAMs and the converter ports use most of the cycle at ss, and the canceller chapter gives the trial synthesis at TAPS = 32, 40 and 48 with its recipe. Every TAPS from 32 to 48 puts the canceller above its share of about 19,000 cells (a tap costs 172 to 196 cells), so TAPS = 32, the lowest allowed, remains in the RTL. The unit rows of exc_core come from a flat netlist of exc_core synthesized for that count and read by scripts/cell_groups.py --by-unit; its total, 20,784, is 10 cells above the 20,774 of the flow's own netlist, which the sign-off records, so by the flow's netlists both levels synthesize to 40,966 cells. The requirements count cells as placed. Scan, the clock tree, repair and hold buffers, antenna diodes and the clock trim add to these counts: in the release 1.2 run from a clean checkout the canceller places 26,529 cells and the rest of exc_core 28,835 without taps and fill, and the sign-off's size check counts 18,914 and 20,064 cells, buffers and ties aside, 38,978 in both levels (runs signoff-canceller-19 and signoff-core-17, runs/release-1.2.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -289,7 +289,7 @@ A clkbuf_16 stage at ss takes about 0.55 ns when it drives 0.15 to 0.3 pF, the w
      - about 2.9 ns at placement
      - about 2.6 ns at placement
 
-The canceller's registers at the top follow its pin, which the top's trunk reaches in about 0.7 ns, so both levels meet at about 3.0 to 3.3 ns at ss, and routing adds 0.1 to 0.2 ns. The recovered canceller's registers lie about 0.2 ns later behind its pin than in release 1.1 (2.27 to 2.64 ns at ss), and the top is balanced to them, so the latest clk_smp register of the release 1.2 build in the project's folder lies at 3.476 ns at ss, 24 ps under the limit (run signoff-core-16). Every clk_smp sink, the SRAM clock pins included, is balanced to lie within 0.55 ns below the latest register of either level (0.45 ns for the top's leaves, and the canceller's own spread of about 0.42 ns under a latest register placed about 0.1 ns under the top's). The release figures per corner are given in the integration notes.
+The canceller's registers at the top follow its pin, which the top's trunk reaches in about 0.7 ns, so both levels meet at about 3.0 to 3.3 ns at ss, and routing adds 0.1 to 0.2 ns. The recovered canceller's registers lie about 0.2 ns later behind its pin than in release 1.1 (2.27 to 2.64 ns at ss), and the top is balanced to them, so the latest clk_smp register of release 1.2 lies at 3.476 ns at ss, 24 ps under the limit (runs signoff-core-16 in the project's folder and signoff-core-17 from a clean checkout). Every clk_smp sink, the SRAM clock pins included, is balanced to lie within 0.55 ns below the latest register of either level (0.45 ns for the top's leaves, and the canceller's own spread of about 0.42 ns under a latest register placed about 0.1 ns under the top's). The release figures per corner are given in the integration notes.
 
 Power
 -----

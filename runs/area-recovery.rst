@@ -474,7 +474,7 @@ The project's own checks on signoff-canceller-18 and signoff-core-16 (``make own
    * - cells placed outside the canceller
      - 29,089
      - 28,835
-   * - cells in both levels by the level check
+   * - cells in both levels by the sign-off's size check, buffers and ties aside
      - 52,176
      - 38,978
    * - exc_core cell area (um2)
@@ -482,7 +482,7 @@ The project's own checks on signoff-canceller-18 and signoff-core-16 (``make own
      - 322,013
    * - power at the workload, tt (mW)
      - 99.2
-     - 103.2 (canceller 29.2, SRAMs 76.4 by their views)
+     - 103.2 (the canceller counted at the 29.2 of its own run)
    * - scan shift, four-state simulation
      - pass
      - 16 of 16 chains; no control or DAC output unknown
@@ -494,7 +494,7 @@ The latest clk_smp register is 24 ps under the specification's 3.5 ns at ss and 
 Not run
 -------
 
-The recipes marked "no" above were judged at synthesis only. exc_core was not placed with the area mapping. The three-multiplication complex product and a third multiplier stage were not built (canceller chapter, Size). The release run of 1.2 from a clean checkout into an empty build folder has not been made, so the figures above come from the builds in the project's folder. The rise in the canceller's power (23.2 to 29.2 mW at tt) and cell area (+5%) has not been attributed, because release 1.1's power was not kept per instance. The instance power that signoff-canceller-18 wrote (build/signoff/exc_canceller/power/instances.tsv, summed by cell kind) puts half of the block's power in its clock tree:
+The recipes marked "no" above were judged at synthesis only. exc_core was not placed with the area mapping. The three-multiplication complex product and a third multiplier stage were not built (canceller chapter, Size). The figures above come from the builds in the project's folder. The release run of 1.2 from a clean checkout into an empty build folder, made afterwards, gave the same figures to the last digit printed (runs/release-1.2.rst). The rise in the canceller's power (23.2 to 29.2 mW at tt) and cell area (+5%) has not been attributed, because release 1.1's power was not kept per instance. The instance power that signoff-canceller-18 wrote (build/signoff/exc_canceller/power/instances.tsv, summed by cell kind) puts half of the block's power in its clock tree:
 
 .. list-table::
    :header-rows: 1

@@ -106,3 +106,5 @@ core-cts-macro-1,exc_core,"tree stage with sinks split at macros before grouping
 core-cts-macro-2,exc_core,"as core-cts-macro-1 with the tree stage's clk_adc cap at 2.65 ns: clk_adc latest 2.760 ns, but clock_root_net routed round the canceller (0.670 pF for 1,414 um between its pins), top registers 2.373 to 3.788 ns, crossing skew 0.758 ns; rerouting that net incrementally in a scratch session gave the same guides; stopped",,,,1.089,0.0,0.061,,0,,area-recovery.rst
 core-build-area-2,exc_core,"build of bdb6fdd in the project's folder (routes as core-cts-macro-1, the ECO takes one clk_adc root buffer out): four ECO passes, top registers 3.022 to 3.466 ns at ss after the trim, clk_adc latest 2.957 ns, crossing skew 0.335 ns; setup +0.027 ns at ss after the second pass",28835,322013,39.5,0.027,0.0,0.067,,0,0,area-recovery.rst
 signoff-core-16,exc_core,"whole sign-off with --record in the project's folder on core-build-area-2: SIGNOFF PASS, 30 passed; setup +0.020 / +2.919 / +3.710 ns, hold +0.294 / +0.128 / +0.054 ns at ss / tt / ff; 28,835 cells placed outside the canceller, 38,978 in both levels by the level check; power 103.2 mW; figures recorded in runs/signoff.csv",28835,322013,39.5,0.020,0.0,0.054,,0,0,area-recovery.rst
+signoff-canceller-19,exc_canceller,"release 1.2: whole sign-off in make signoff on the clean build of 9ce6605 with the lock beside it: SIGNOFF PASS, 28 passed, lock and record included (figures as recorded from signoff-canceller-18); setup +0.103 / +4.920 / +5.983 ns, hold +0.467 / +0.198 / +0.098 ns at ss / tt / ff; 29.2 mW at tt",26529,326164,69.4,0.103,0.0,0.098,,0,0,release-1.2.rst
+signoff-core-17,exc_core,"release 1.2: whole sign-off in the same make signoff: SIGNOFF PASS, 31 passed, lock, levels and record included (figures as recorded from signoff-core-16); setup +0.020 / +2.919 / +3.710 ns, hold +0.294 / +0.128 / +0.054 ns; scan shift, four-state, flat timing, clock_report, hold_area and ir_share pass; make views and make converter-timing pass",28835,322013,39.5,0.020,0.0,0.054,,0,0,release-1.2.rst

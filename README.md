@@ -2,19 +2,19 @@
 
 Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM-plus-HD booster exciter in sky130 (sky130_fd_sc_hd and the kit's OpenRAM SRAM macros), clocked at 83.349 MHz. It takes the studio stream from the STL receiver, delays the FM composite and OFDM samples by amounts that firmware sets (up to 2.75 ms, six SRAMs), modulates them to complex baseband for the DAC with a CORDIC and a 2x halfband interpolator, cancels the transmitter's coupling into the receive ADC with a complex LMS canceller of 32 taps (the hardened partition `exc_canceller`), and correlates the cancelled signal against its cyclic prefix with a history in three more SRAMs. It has four clocks (clk_smp, clk_adc, clk_stl, clk_ring), func and shift modes, and an L-shaped outline around the converter pair.
 
-The last release is 1.1. In it, a `make signoff` from a clean checkout into an empty build folder ends in SIGNOFF PASS for exc_canceller (signoff-canceller-16) and passes every check of exc_core but its record of figures, which `--record` on the same databases then closes (signoff-core-15, SIGNOFF PASS); the project's own scripts pass, clock_report among them, so every timing, clock and layout target of the specification is met on those databases (runs/release-1.1.rst, RELEASE_NOTES.rst). clk_smp's trees are built by the flow at both levels from the sinks up, with every clock gate split into clones beside its registers, and the routed top tree is trimmed on its extracted parasitics in the ECO (specification, Clock structure). The RTL is frozen (runs/rtl-freeze.rst).
+The last release is 1.2, the area recovery. A `make signoff` from a clean checkout of 9ce6605 into an empty build folder ended in SIGNOFF PASS at both levels, exc_canceller (signoff-canceller-19) and exc_core (signoff-core-17), each with its lock and its record of figures checked, and every project script passed on those databases: flat timing in both modes, the clock report, the hold-repair share, the IR shares, the scan shift and the four-state simulation; `make views` and `make converter-timing` then passed on the same build (runs/release-1.2.rst, RELEASE_NOTES.rst). With the RTL of release 1.1, exc_canceller is synthesized from radix-4 Booth partial products and Kogge-Stone carries and mapped for area, 20,192 cells at TAPS = 32 where release 1.1 had 33,138, so both levels come to 40,966 synthesized cells against the 41,800 that lie within 10% of the specification's estimate (canceller chapter, Size, and runs/area-recovery.rst). clk_smp's trees are built by the flow at both levels from the sinks up, with every clock gate split into clones beside its registers; the top's tree splits its sink groups at the SRAMs and the canceller, and the routed top tree is trimmed on its extracted parasitics in the ECO, which also takes late clk_adc root buffers out (specification, Clock structure). The RTL is frozen (runs/rtl-freeze.rst).
 
-The main branch carries release 1.2, the area recovery, which is signed off at both levels in builds in the project's folder but not yet in a run from a clean checkout. With the same RTL, exc_canceller is synthesized from radix-4 Booth partial products and Kogge-Stone carries and mapped for area, 20,192 cells at TAPS = 32 where release 1.1 had 33,138, so both levels come to 40,966 synthesized cells against the 41,800 that lie within 10% of the specification's estimate (canceller chapter, Size, and runs/area-recovery.rst). The recovered canceller passes sign-off with `--record` (signoff-canceller-18), and so does exc_core built on it (signoff-core-16), with every project script passing on those databases: flat timing, the clock report, the hold-repair share, the IR shares, the scan shift and the four-state simulation. The top's clock tree now splits its sink groups at the SRAMs and the canceller, and its ECO takes late clk_adc root buffers out on the extracted routes (runs/area-recovery.rst). The `make signoff` and `make views` run of release 1.2 from a clean checkout into an empty build folder has not been made. Release 1.1 (5099b6c) and release 1.0 (509faec) stay buildable from their commits: from clean clones of each, `make ci-flow` (the canceller through synthesis, placement and scan stitching, then the floorplan check) passes with the installed tools, and their full builds were not run again.
+Release 1.1 (5099b6c) and release 1.0 (509faec) stay buildable from their commits: from clean clones of each, `make ci-flow` (the canceller through synthesis, placement and scan stitching, then the floorplan check) passes with the installed tools (2026-12-23, on the machine of the release 1.2 run); their full builds were not run again.
 
 ![exc_core routed on the L outline: nine SRAMs upright or flipped (dark), exc_canceller at the elbow beside the notch corner, registers coloured by unit](runs/exc_core-final.png)
 
-exc_core as routed in the release 1.2 build in the project's folder (core-build-area-2): the nine SRAMs, every one upright or flipped, and the canceller's abstract in dark blue, registers coloured by unit, other cells grey. The canceller as routed is in runs/exc_canceller-final.png and the placements in runs/exc_core-placed.png and runs/exc_canceller-placed.png.
+exc_core as routed in the release 1.2 run (signoff-core-17): the nine SRAMs, every one upright or flipped, and the canceller's abstract in dark blue, registers coloured by unit, other cells grey. The canceller as routed is in runs/exc_canceller-final.png and the placements in runs/exc_core-placed.png and runs/exc_canceller-placed.png.
 
 ## Targets and results
 
-Figures come from the release 1.2 builds in the project's folder: the whole sign-off runs signoff-canceller-18 (commit 219963a's flow) and signoff-core-16 (commit bdb6fdd's flow), both with `--record`, and the project's own scripts run on their outputs (`make own-checks`, `make scan-shift`, `make test-four-state`, `make views`), unless a row names another run. They are not yet the figures of a clean-checkout run. Timing is with extracted parasitics, 5% derates and the specification's uncertainty. Figures that rest on the SRAMs' typical-only views or on the canceller's Liberty views are estimates.
+Figures come from the release 1.2 run: `make signoff` from a clean checkout of 9ce6605 into an empty build folder, with its sign-off runs signoff-canceller-19 and signoff-core-17 and the project's own scripts run in it (`make own-checks`, `make scan-shift`, `make test-four-state`), then `make views` and `make converter-timing` on the same build, unless a row names another run. The builds in the project's folder that recorded the figures (signoff-canceller-18 and signoff-core-16) gave the same figures to the last digit printed. Timing is with extracted parasitics, 5% derates and the specification's uncertainty. Figures that rest on the SRAMs' typical-only views or on the canceller's Liberty views are estimates.
 
-| Target (specification) | Limit | exc_canceller (signoff-canceller-18) | exc_core (signoff-core-16) |
+| Target (specification) | Limit | exc_canceller (signoff-canceller-19) | exc_core (signoff-core-17) |
 |---|---|---|---|
 | setup, func, ss / tt / ff | WNS 0 | +0.103 / +4.920 / +5.983 ns, TNS 0 | +0.020 / +2.919 / +3.710 ns, TNS 0 |
 | setup, shift, ss / tt / ff | WNS 0 | +27.727 / +28.648 / +29.034 ns | +19.928 / +21.921 / +22.712 ns |
@@ -29,7 +29,7 @@ Figures come from the release 1.2 builds in the project's folder: the whole sign
 | static IR drop (scripts/ir_share.py) | 1% canceller, 2% top, 3% together | 0.026% | 0.029% (0.055% together) |
 | power at the bench workload (tt) | | 29.2 mW (release 1.1: 23.2) | 103.2 mW for the whole core, SRAMs at their views (release 1.1: 99.2) |
 | utilization | 46% at the start over the L | 69.4% of its core (705.64 x 704.48 um die) | 39.5% of the L's core (cells, taps and macros); die 8,520,577 um2 against the frozen 8,520,600 |
-| cells | about 38,000 | 20,192 synthesized, 26,529 placed | 20,774 synthesized and 28,835 placed outside the canceller; 38,978 cells in both levels by the level check |
+| cells | about 38,000 | 20,192 synthesized, 26,529 placed without taps and fill | 20,774 synthesized and 28,835 placed outside the canceller; the sign-off's size check counts 18,914 and 20,064, buffers and ties aside (38,978 in both levels) |
 | DRC (kit's deck), router markers | none | 0, 0 | 0, 0 |
 | LVS | clean | pass | pass |
 | antenna | no net over | pass | pass |
@@ -43,13 +43,13 @@ Figures come from the release 1.2 builds in the project's folder: the whole sign
 | Liberty views against flat timing (`make views`) | within 10 ps | every line within 0.5 ps at every corner | every line within 0.5 ps at every corner, views from a flat session of both levels |
 | converter timing views (`make converter-timing`) | agree with the SDC within 15 ps | | agree at every corner, within 11 ps |
 
-The latest clk_smp register lies 24 ps under the 3.5 ns insertion at ss, clk_adc's 42 ps under 3.0 ns, and setup at ss has 20 ps at the top, on these databases.
+The latest clk_smp register lies 24 ps under the 3.5 ns insertion at ss, clk_adc's 42 ps under 3.0 ns, and setup at ss has 20 ps at the top, on these databases. The top's power counts the canceller at the 29.2 mW of its own run.
 
 ## Closed and open
 
-Closed for release 1.1, with the record in runs/clock-tree-insertion.rst: insertion delay at ss, by trees that the flow builds from the sinks up with the clock gates split into clones, and clk_smp skew, by a trim of the routed tree on its extracted parasitics in the ECO. Met on the main branch for release 1.2, with the record in runs/area-recovery.rst: the synthesized size, at 20,192 cells in the canceller (at most 20,900) and 40,966 in both levels (at most 41,800), with both levels signed off in the project's folder.
+Closed for release 1.1, with the record in runs/clock-tree-insertion.rst: insertion delay at ss, by trees that the flow builds from the sinks up with the clock gates split into clones, and clk_smp skew, by a trim of the routed tree on its extracted parasitics in the ECO. Closed for release 1.2, with the records in runs/area-recovery.rst and runs/release-1.2.rst: the synthesized size, at 20,192 cells in the canceller (at most 20,900) and 40,966 in both levels (at most 41,800), with both levels signed off in one clean-checkout run.
 
-Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and gate clones, repair and hold buffers and antenna diodes add to the synthesized count, and the two levels place 26,529 and 28,835 cells without taps and fill. Release 1.2 itself: the `make signoff` and `make views` run from a clean checkout of the release commit has not been made. The rise of the canceller's power from 23.2 to 29.2 mW at tt has not been attributed (runs/area-recovery.rst gives release 1.2's by cell kind). Two mutants survive the top-level bench in exc_core (3.3% of all, 5% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, and the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo (doc/verification.rst, Mutants).
+Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and gate clones, repair and hold buffers and antenna diodes add to the synthesized count, and the two levels place 26,529 and 28,835 cells without taps and fill (signoff-canceller-19, signoff-core-17). The margins are thin: 20 ps of setup at ss at the top on the FIFO's empty flag path, which runs 1.4 mm to a gate beside the notch corner and back, 24 ps under the clk_smp insertion limit and 42 ps under clk_adc's. The rise of the canceller's power from 23.2 to 29.2 mW at tt has not been attributed (runs/area-recovery.rst gives release 1.2's by cell kind). Two mutants survive the top-level bench in exc_core (3.3% of all, 5% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, and the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo (doc/verification.rst, Mutants).
 
 ## Layout of the repository
 
@@ -62,7 +62,7 @@ Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and 
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | `views/converters/` | the converter timing views: Liberty models of the ADC and DAC as exc_core sees them, and their bench |
-| `scripts/` | the project's own checks (floorplan and chains, flat timing, clock trees, hold-repair area, IR shares, Liberty against layout, converter timing) and the hand-off view writers |
+| `scripts/` | the project's own checks (floorplan and chains, flat timing, clock trees, hold-repair area, IR shares, Liberty against layout, converter timing), the hand-off view writers, and the layout pictures and cell counts for `runs/` |
 | `signoff/` | sign-off configurations, the specification's locked limits, and the pending list |
 | `doc/` | the specification and its chapters, the interface chapter, the integration notes, the flow and the review table (reStructuredText) |
 | `runs/` | the run table, a record of each run that decided something, and layout pictures |
