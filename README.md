@@ -2,7 +2,7 @@
 
 Tiemannite-EXC is the digital core (`exc_core`) of a single-frequency-network FM-plus-HD booster exciter in sky130 (sky130_fd_sc_hd and the kit's OpenRAM SRAM macros), clocked at 83.349 MHz. It takes the studio stream from the STL receiver, delays the FM composite and OFDM samples by amounts that firmware sets (up to 2.75 ms, six SRAMs), modulates them to complex baseband for the DAC with a CORDIC and a 2x halfband interpolator, cancels the transmitter's coupling into the receive ADC with a complex LMS canceller of 32 taps (the hardened partition `exc_canceller`), and correlates the cancelled signal against its cyclic prefix with a history in three more SRAMs. It has four clocks (clk_smp, clk_adc, clk_stl, clk_ring), func and shift modes, and an L-shaped outline around the converter pair.
 
-The last release is 1.2, the area recovery. A `make signoff` from a clean checkout of 9ce6605 into an empty build folder ended in SIGNOFF PASS at both levels, exc_canceller (signoff-canceller-19) and exc_core (signoff-core-17), each with its lock and its record of figures checked, and every project script passed on those databases: flat timing in both modes, the clock report, the hold-repair share, the IR shares, the scan shift and the four-state simulation; `make views` and `make converter-timing` then passed on the same build (runs/release-1.2.rst, RELEASE_NOTES.rst). With the RTL of release 1.1, exc_canceller is synthesized from radix-4 Booth partial products and Kogge-Stone carries and mapped for area, 20,192 cells at TAPS = 32 where release 1.1 had 33,138, so both levels come to 40,966 synthesized cells against the 41,800 that lie within 10% of the specification's estimate (canceller chapter, Size, and runs/area-recovery.rst). clk_smp's trees are built by the flow at both levels from the sinks up, with every clock gate split into clones beside its registers; the top's tree splits its sink groups at the SRAMs and the canceller, and the routed top tree is trimmed on its extracted parasitics in the ECO, which also takes late clk_adc root buffers out (specification, Clock structure). The RTL is frozen (runs/rtl-freeze.rst).
+The last release is 1.2 (e41c52e), the area recovery. A `make signoff` from a clean checkout of 9ce6605 into an empty build folder ended in SIGNOFF PASS at both levels, exc_canceller (signoff-canceller-19) and exc_core (signoff-core-17), each with its lock and its record of figures checked, and every project script passed on those databases: flat timing in both modes, the clock report, the hold-repair share, the IR shares, the scan shift and the four-state simulation; `make views` and `make converter-timing` then passed on the same build (runs/release-1.2.rst, RELEASE_NOTES.rst). With the RTL of release 1.1, exc_canceller is synthesized from radix-4 Booth partial products and Kogge-Stone carries and mapped for area, 20,192 cells at TAPS = 32 where release 1.1 had 33,138, so both levels come to 40,966 synthesized cells against the 41,800 that lie within 10% of the specification's estimate (canceller chapter, Size, and runs/area-recovery.rst). clk_smp's trees are built by the flow at both levels from the sinks up, with every clock gate split into clones beside its registers; the top's tree splits its sink groups at the SRAMs and the canceller, and the routed top tree is trimmed on its extracted parasitics in the ECO, which also takes late clk_adc root buffers out (specification, Clock structure). The RTL is frozen (runs/rtl-freeze.rst).
 
 Release 1.1 (5099b6c) and release 1.0 (509faec) stay buildable from their commits: from clean clones of each, `make ci-flow` (the canceller through synthesis, placement and scan stitching, then the floorplan check) passes with the installed tools (2026-12-23, on the machine of the release 1.2 run); their full builds were not run again.
 
