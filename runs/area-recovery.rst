@@ -494,7 +494,7 @@ The latest clk_smp register is 24 ps under the specification's 3.5 ns at ss and 
 Not run
 -------
 
-The recipes marked "no" above were judged at synthesis only. exc_core was not placed with the area mapping. The three-multiplication complex product and a third multiplier stage were not built (canceller chapter, Size). The figures above come from the builds in the project's folder. The release run of 1.2 from a clean checkout into an empty build folder, made afterwards, gave the same figures to the last digit printed (runs/release-1.2.rst). The rise in the canceller's power (23.2 to 29.2 mW at tt) and cell area (+5%) has not been attributed, because release 1.1's power was not kept per instance. The instance power that signoff-canceller-18 wrote (build/signoff/exc_canceller/power/instances.tsv, summed by cell kind) puts half of the block's power in its clock tree:
+The recipes marked "no" above were judged at synthesis only. exc_core was not placed with the area mapping. The three-multiplication complex product and a third multiplier stage were not built (canceller chapter, Size). The figures above come from the builds in the project's folder. The release run of 1.2 from a clean checkout into an empty build folder, made afterwards, gave the same figures to the last digit printed (runs/release-1.2.rst). Release 1.1's power was not kept per instance, so the rise in the canceller's power (23.2 to 29.2 mW at tt) and cell area (+5%) was first left unattributed; the section after this one attributes it. The instance power that signoff-canceller-18 wrote (build/signoff/exc_canceller/power/instances.tsv, summed by cell kind) puts half of the block's power in its clock tree:
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +525,50 @@ The recipes marked "no" above were judged at synthesis only. exc_core was not pl
      - 29.23
 
 The tree's upper levels are the first place to look for the rise: the register count and the RTL are those of release 1.1.
+
+Power and area against release 1.1 (canceller-power-1.1)
+--------------------------------------------------------
+
+Release 1.1's canceller was built again from a clean clone of 5099b6c into an empty build folder (``make final-canceller`` at the Makefile's 8 threads, 2026-12-24 03:20 to 04:09 UTC, on the machine of the release 1.2 run). It placed 36,872 cells, as release 1.1 did, and its last ECO pass found setup +0.906 ns and hold +0.432 / +0.182 / +0.095 ns at ss / tt / ff. ``signoff run signoff/exc_canceller.toml --only power`` of that commit on it gave 23.209 mW at tt (release 1.1: 23.2), and its instance power was set beside that of signoff-canceller-19, the release 1.2 run, summed by cell kind. Cell areas by kind come from scripts/cell_kinds.tcl on the two final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.1: count, um2, mW
+     - Release 1.2: count, um2, mW
+     - Change in mW
+   * - clkbuf_16 tree levels (clock_tree_lN_M)
+     - 154, -, 4.90
+     - 292, -, 8.32
+     - +3.42
+   * - sdlclkp_4 gates and clones
+     - 816, -, 1.96
+     - 1,362, -, 3.25
+     - +1.29
+   * - all clock cells (tree levels, root, leaves, gates, clones, trim)
+     - 2,172, 30,587, 9.91
+     - 3,070, 49,165, 14.85
+     - +4.94
+   * - buffers and delay cells (repair, fanout, detour, hold)
+     - 1,866, 21,613, 2.51
+     - 2,547, 34,845, 3.38
+     - +0.87
+   * - logic
+     - 28,398, 146,534, 6.52
+     - 15,245, 127,587, 6.72
+     - +0.20
+   * - registers
+     - 3,603, 109,275, 4.27
+     - 3,603, 109,402, 4.28
+     - +0.01
+   * - antenna diodes
+     - 833, 2,084, 0.00
+     - 2,064, 5,165, 0.00
+     - 0
+   * - total
+     - 36,872, 310,094, 23.21
+     - 26,529, 326,164, 29.23
+     - +6.02
+
+The clock network takes 4.9 of the 6.0 mW that the canceller gained, and the buffers most of the rest. Of the cell area, the logic lost 18,900 um2 and 13,150 cells to the Booth partial products and the area mapping, while the clock network gained 18,600 um2, the buffers 13,200 and the antenna diodes 3,100, so the block grew by 16,100 um2; the logic's power rose by 0.2 mW only (its internal power by 0.76 mW, while its switching power fell by 0.55 mW). The registers are the same 3,603. Both releases build the tree with the same settings (clones of up to six registers within 100 um, leaves of ten registers, levels of up to eight within 300, 600 and 1,200 um), so the growth comes from the placement it was built on. The gates' registers lie further apart in the recovered placement (density 0.52, the banks spread over the north half, canceller-route-area-2): the registers driven straight by a gate or clone (2,691 in release 1.1, 2,695 in release 1.2, counted in a scratch session on the final databases) came to 3.3 for each of 816 gates and clones in release 1.1 and to 2.0 for each of 1,362 in release 1.2, and every clone is a sink of the tree, so the first level of clkbuf_16 grew from 131 to 256 buffers (3.89 to 6.68 mW) and the second from 19 to 32. A tree that takes fewer clones for the same registers, or a placement that keeps each gate's registers together, is where the clock power of the recovered canceller can come back; neither was tried.

@@ -259,4 +259,4 @@ What the release leaves open
 
 - The cell count as placed (signoff/pending, cells): the synthesized counts meet the specification's size within 10% (20,192 of at most 20,900 in the canceller, 40,966 of at most 41,800 in both levels), but the two levels place 55,364 cells without taps and fill. scripts/cell_kinds.tcl, run on this run's final databases, counts them by master: 8,600 scan registers (3,603 and 4,997), 5,956 clock buffers, clock inverters and gate clones (3,070 and 2,886), 5,788 buffers and delay cells (2,547 and 3,241), 4,644 antenna diodes (2,064 and 2,580) and 30,376 other logic cells (15,245 and 15,131).
 - Thin margins on these databases: setup at ss has 20 ps at the top (u_stl_fifo.empty_reg, a path 1.4 mm to a gate beside the notch corner and back), the latest clk_smp register lies 24 ps under the 3.5 ns insertion at ss, and clk_adc's 42 ps under 3.0 ns.
-- The canceller's power rose from 23.2 to 29.2 mW at tt and its cell area by 5%; the rise is not attributed (runs/area-recovery.rst gives release 1.2's power by cell kind).
+- The canceller's power rose from 23.2 to 29.2 mW at tt and its cell area by 5%. Set beside release 1.1's canceller built again from 5099b6c (canceller-power-1.1 in runs/area-recovery.rst), 4.9 mW and 18,600 um2 of the rise are in the clock network, which grew with the recovered placement (1,362 gates and clones where release 1.1 had 816, 292 clkbuf_16 tree levels where it had 154), and the logic is 18,900 um2 smaller at 0.2 mW more. Nothing was done to bring the clock power back.

@@ -108,3 +108,4 @@ core-build-area-2,exc_core,"build of bdb6fdd in the project's folder (routes as 
 signoff-core-16,exc_core,"whole sign-off with --record in the project's folder on core-build-area-2: SIGNOFF PASS, 30 passed; setup +0.020 / +2.919 / +3.710 ns, hold +0.294 / +0.128 / +0.054 ns at ss / tt / ff; 28,835 cells placed outside the canceller, 38,978 in both levels by the level check; power 103.2 mW; figures recorded in runs/signoff.csv",28835,322013,39.5,0.020,0.0,0.054,,0,0,area-recovery.rst
 signoff-canceller-19,exc_canceller,"release 1.2: whole sign-off in make signoff on the clean build of 9ce6605 with the lock beside it: SIGNOFF PASS, 28 passed, lock and record included (figures as recorded from signoff-canceller-18); setup +0.103 / +4.920 / +5.983 ns, hold +0.467 / +0.198 / +0.098 ns at ss / tt / ff; 29.2 mW at tt",26529,326164,69.4,0.103,0.0,0.098,,0,0,release-1.2.rst
 signoff-core-17,exc_core,"release 1.2: whole sign-off in the same make signoff: SIGNOFF PASS, 31 passed, lock, levels and record included (figures as recorded from signoff-core-16); setup +0.020 / +2.919 / +3.710 ns, hold +0.294 / +0.128 / +0.054 ns; scan shift, four-state, flat timing, clock_report, hold_area and ir_share pass; make views and make converter-timing pass",28835,322013,39.5,0.020,0.0,0.054,,0,0,release-1.2.rst
+canceller-power-1.1,exc_canceller,"release 1.1's canceller built again from a clean clone of 5099b6c (make final-canceller, 8 threads) and its sign-off's power check alone: 36,872 cells placed, setup +0.906 ns at ss before the last ECO pass, 23.209 mW at tt; by cell kind against signoff-canceller-19, the clock network 9.91 to 14.85 mW (816 to 1,362 gates and clones, 154 to 292 clkbuf_16 tree levels), buffers 2.51 to 3.38, logic 6.52 to 6.72",36872,310094,,0.906,0.0,0.095,,,,area-recovery.rst

@@ -8,7 +8,9 @@
 
 read_db $::env(DB)
 set counts [dict create register 0 clock 0 buffer 0 diode 0 logic 0 macro 0 tap_fill 0]
+set areas [dict create register 0.0 clock 0.0 buffer 0.0 diode 0.0 logic 0.0 macro 0.0 tap_fill 0.0]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -28,6 +30,7 @@ foreach inst [$block getInsts] {
         set kind logic
     }
     dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set cells 0
 foreach kind {register clock buffer diode logic} {
@@ -37,9 +40,9 @@ if {$cells == 0} {
     puts "cell_kinds: FAIL, no standard cell in $::env(DB)"
     exit 1
 }
-puts [format "%-10s %8s" kind cells]
+puts [format "%-10s %8s %12s" kind cells "area um2"]
 dict for {kind count} $counts {
-    puts [format "%-10s %8d" $kind $count]
+    puts [format "%-10s %8d %12.0f" $kind $count [dict get $areas $kind]]
 }
 puts [format "%-10s %8d" "cells" $cells]
 puts "cells: standard cells without taps, fill and decap"

@@ -49,7 +49,7 @@ The latest clk_smp register lies 24 ps under the 3.5 ns insertion at ss, clk_adc
 
 Closed for release 1.1, with the record in runs/clock-tree-insertion.rst: insertion delay at ss, by trees that the flow builds from the sinks up with the clock gates split into clones, and clk_smp skew, by a trim of the routed tree on its extracted parasitics in the ECO. Closed for release 1.2, with the records in runs/area-recovery.rst and runs/release-1.2.rst: the synthesized size, at 20,192 cells in the canceller (at most 20,900) and 40,966 in both levels (at most 41,800), with both levels signed off in one clean-checkout run.
 
-Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and gate clones, repair and hold buffers and antenna diodes add to the synthesized count, and the two levels place 26,529 and 28,835 cells without taps and fill (signoff-canceller-19, signoff-core-17). The margins are thin: 20 ps of setup at ss at the top on the FIFO's empty flag path, which runs 1.4 mm to a gate beside the notch corner and back, 24 ps under the clk_smp insertion limit and 42 ps under clk_adc's. The rise of the canceller's power from 23.2 to 29.2 mW at tt has not been attributed (runs/area-recovery.rst gives release 1.2's by cell kind). Two mutants survive the top-level bench in exc_core (3.3% of all, 5% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, and the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo (doc/verification.rst, Mutants).
+Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and gate clones, repair and hold buffers and antenna diodes add to the synthesized count, and the two levels place 26,529 and 28,835 cells without taps and fill (signoff-canceller-19, signoff-core-17). The margins are thin: 20 ps of setup at ss at the top on the FIFO's empty flag path, which runs 1.4 mm to a gate beside the notch corner and back, 24 ps under the clk_smp insertion limit and 42 ps under clk_adc's. The canceller's power rose from 23.2 to 29.2 mW at tt, 4.9 mW of it in its clock network: with the same tree settings, the recovered placement spreads each gate's registers further, so the gates split into 1,362 clones where release 1.1 had 816 and the tree's first level grew from 131 to 256 clkbuf_16 (canceller-power-1.1 in runs/area-recovery.rst). A tree or placement that keeps the clones fewer was not tried. Two mutants survive the top-level bench in exc_core (3.3% of all, 5% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, and the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo (doc/verification.rst, Mutants).
 
 ## Layout of the repository
 
