@@ -351,7 +351,7 @@ Every other check passed, DRC, LVS, antenna, IR, slack and electrical among them
      - 0.023%
      - 0.021%
 
-The count fell by 28% as placed, but the cell area rose by 5% and the power at tt by 26%; where that comes from (cell sizes chosen by the area script's upsizing and by the repairs, the clock tree and gate clones of the new placement, or switching in the Booth recoding) has not been analysed.
+The count fell by 28% as placed, but the cell area rose by 5% and the power at tt by 26%; where that comes from (cell sizes chosen by the area script's upsizing and by the repairs, the clock tree and gate clones of the new placement, or switching in the Booth recoding) was analysed later (canceller-power-1.1, below).
 
 The late registers sit behind one branch of the tree: at ss the root clkbuf_16 drives 0.313 pF (slew 0.485 ns), and the level-3 clkbuf_16 of that branch (clock_tree_l3_3) 0.328 pF with eight loads, 0.749 ns, where its sibling on the path to the earliest registers drives 0.170 pF in 0.717 ns from the same root (path to u_coef.coef_q[444] read with final_spef/ss.spef in a scratch session). The level-3 span of 1,200 um that the canceller's tree settings give (flow/exc_canceller.tcl) was chosen for release 1.1's placement, where the banks sat in the south-east; with the banks spread over the north half one level-3 buffer carries a long branch. The fix has to come at the tree stage (smaller level-3 spans or fanout), so the canceller is rebuilt from its tree, and the top after it. The top's build from the canceller of this run was started to learn the top's figures; it cannot be the release build.
 
@@ -489,7 +489,7 @@ The project's own checks on signoff-canceller-18 and signoff-core-16 (``make own
 
 The review of the changed clocking chapter (doc/design_review.rst, F1 to F4) found that the split at the macros had no guard against a level whose sinks stay one to a group, which would never reduce towards the root. The tree stage now groups such a level by distance alone. Run again in a scratch folder from the same placement, the top's tree stage wrote a database whose DEF is byte for byte the one of core-build-area-2, so the guard changed nothing in this build. make then ran the top's four ECO passes again on the unchanged routes (the global route and routing stages were not redone, since their inputs' content was the same), and the last pass wrote a database with the same content, so the finish stage was not redone either. The ECO therefore repeats exactly at 8 threads, which the release run's record check needs with setup at +0.020 ns.
 
-The latest clk_smp register is 24 ps under the specification's 3.5 ns at ss and clk_adc's 42 ps under 3.0 ns, and setup at ss has 20 ps, all on these databases. The top's trim now takes 146 clkbuf_8 (release 1.1: 559 clkbuf_16). The canceller's later tree (about 0.2 ns) sets the top's latency. The FIFO's empty flag path runs 1.4 mm to a gate beside the notch corner and back, and its margin is what the ECO's repairs left. The whole core's power rose by 4.0 mW: the canceller's by 6.0 mW, while the rest fell by 2.0 mW. Where the canceller's rise comes from has not been analysed.
+The latest clk_smp register is 24 ps under the specification's 3.5 ns at ss and clk_adc's 42 ps under 3.0 ns, and setup at ss has 20 ps, all on these databases. The top's trim now takes 146 clkbuf_8 (release 1.1: 559 clkbuf_16). The canceller's later tree (about 0.2 ns) sets the top's latency. The FIFO's empty flag path runs 1.4 mm to a gate beside the notch corner and back, and its margin is what the ECO's repairs left. The whole core's power rose by 4.0 mW: the canceller's by 6.0 mW, while the rest fell by 2.0 mW. Where the canceller's rise comes from was analysed later (canceller-power-1.1, below).
 
 Not run
 -------
