@@ -209,7 +209,7 @@ Two repairs of the Kogge-Stone netlist from the same scan database:
 The third is the flow's repair_setup (flow/scripts/setup.tcl), used after placement, after the tree and on the global routes at both levels. It removed 73 chained rebuffer cells after placement and 50 after the tree in the release build, where the canceller's setup at ss after the tree was +0.033 ns.
 
 Global route of the area-mapped canceller (canceller-route-area-1 to -3)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 The first build of the recovered canceller (commit 85d7ca0) met setup after the tree (+0.033 ns at ss), but its first global route stopped::
 
