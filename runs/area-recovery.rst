@@ -259,7 +259,7 @@ The overflow lay in the south-east (x 500 to 700 um, y 0 to 400 um). After globa
 Every blockage that took capacity from the north pushed the banks back into the south-east. Only the lower uniform density spread them, to 57 to 69% in the south-east after the tree. Its remaining 60 were on met3 (25) and met4 (17), which the flow had kept at 0.1 and 0.05 of their tracks in reserve. Without that reserve on met3 and met4 the same placement routed with no overflow, at 58.6% of the routing resources, and so did a second trial that also lowered met1 and met2 to 0.45 and 0.3. The canceller now sets place_density 0.52 and route_adjustments with met3 and met4 at 0 (flow/exc_canceller.tcl). In that placement the coefficient bank (red) and the history bank (orange) fill the north half and the two multipliers' logic the south half (runs/exc_canceller-cts-area.png, after the tree, registers coloured by unit). These trials moved one setting at a time from the congestion map of the run before, and the blockage trials did not find a better placement than the uniform one.
 
 Build of the recovered canceller (canceller-build-area-1)
--------------------------------------------------------
+---------------------------------------------------------
 
 The build of commit 5ae7b30 in the project's folder (8 threads) followed the same placement as canceller-route-area-2 stage for stage (after the tree: setup +0.059 ns and hold +0.341 ns at ss, hold +0.073 ns at ff). Setup repair removed 52 chained rebuffer cells after placement, 50 after the tree and 15 on the global routes. On the global routes setup at ss was -1.332 ns before the repairs and -0.558 ns (TNS -44.5 ns) after them and the full re-route, which the ECO's setup repair on extracted parasitics has to close.
 
