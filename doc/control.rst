@@ -222,7 +222,7 @@ The acknowledge register, the request synchronizer and the response registers ha
 
 The acknowledge bit is thus set exactly when the access was performed. Every access writes all 32 bits in one clk_smp edge.
 
-rst_ring_n clears the parser, the flight state, request and the valid stages. The captured request fields have no reset, so an access that the clk_smp side has already started sees stable fields and completes in full. Because request is cleared, the completion is not collected, and the clk_smp side lowers acknowledge once it sees request low. After the release the node forwards bytes at once and serves frames after it has seen an idle cycle.
+rst_ring_n clears the parser, the flight state, request and the valid stages. The captured request fields have no reset, so an access that the clk_smp side has already started sees stable fields and completes in full. Because request is cleared, the completion is not collected, and the clk_smp side lowers acknowledge once it sees request low. After the release the node forwards the bytes that it samples from the third clk_ring edge after the release on, and serves frames for node 5 only after it has sampled ring_in_valid low at one of those edges.
 
 Register file
 -------------

@@ -171,7 +171,7 @@ Each of the four resets is active low, asserted asynchronously and released insi
      - Needs
    * - rst_smp_n
      - The synchronizer releases at the second clk_smp edge. Frame cycle 0 starts on the first clk_smp edge that coincides with a rising clk_adc edge at least three edges later. The DAC strobes from frame cycle 2 of that frame with zero samples, and the transmit output stays muted until each line has been written for more frames than its delay plus 16. Ring frames for node 5 are served again within four clk_ring cycles of the release.
-     - clk_adc running and rst_adc_n released, without which no frame starts
+     - clk_adc running and rst_adc_n released, before which no frame starts
    * - rst_adc_n
      - The receive front end reloads its mix and decimation phase from the frame sequencer, and STATUS.rx_valid returns within seven slots.
      - clk_smp frames running
@@ -179,7 +179,7 @@ Each of the four resets is active low, asserted asynchronously and released insi
      - stl_ready rises at most 320 ns after the later of the releases of rst_stl_n and rst_smp_n, once each side of the FIFO has held its pointers clear for 16 cycles of its own clock.
      - clk_stl and clk_smp running
    * - rst_ring_n
-     - The node forwards bytes at once and serves frames for node 5 after it has seen ring_in_valid low.
+     - The node forwards the bytes that it samples from the third clk_ring edge after the release on, and serves frames for node 5 only after it has sampled ring_in_valid low at one of those edges.
      - clk_ring running
 
 At power-up the clocks are started, the four resets are asserted together and then released. A few clk_smp cycles with rst_ring_n asserted clear the clk_smp side of the ring handshake, whose registers have no reset of their own. ring_out_data carries whatever the node's byte stages hold until 16 clk_ring cycles after ring_in_data is driven, with ring_out_valid low.

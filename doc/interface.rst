@@ -188,7 +188,7 @@ Frame timing
 
 All sample rates derive from clk_smp. A frame is 112 clk_smp cycles and carries one studio sample (744.1875 kS/s). It is split into two slots of 56 cycles, one for each transmit sample and each cancelled receive sample (1.48838 MS/s). Edge N of a frame is the clk_smp rising edge that starts frame cycle N, edge 0 being the one that starts the frame. A register that loads at edge N holds its new value during frame cycle N.
 
-After rst_smp_n is released, the frame sequencer starts frame cycle 0 on the first clk_smp edge that coincides with a rising clk_adc edge and comes at least three clk_smp edges after the synchronized release. It finds that edge from a clk_adc toggle register, so clk_adc must be running and out of reset. The frame phase relative to clk_adc is therefore the same after any reset. The sequencer then runs until the next rst_smp_n, whatever rst_adc_n does.
+After rst_smp_n is released, the frame sequencer starts frame cycle 0 on the first clk_smp edge that coincides with a rising clk_adc edge and comes at least three clk_smp edges after the synchronized release. It finds that edge from a clk_adc toggle register, so clk_adc must be running and out of reset. If clk_adc is stopped or rst_adc_n is asserted when rst_smp_n is released, frame cycle 0 starts on the second clk_adc rising edge after clk_adc runs with its synchronized reset released, which is the fourth rising edge after rst_adc_n is released. The frame phase relative to clk_adc is therefore the same after any reset. The sequencer then runs until the next rst_smp_n, whatever rst_adc_n does.
 
 dac_strobe is high for one cycle in frame cycles 2 and 58 of each frame, and dac_i and dac_q change only at the edge that raises dac_strobe. The DAC takes the sample at the rising edge that ends the strobe cycle. The strobes continue while the output is muted, with zero samples. From the end of rst_smp_n until the first frame, dac_strobe is low and dac_i and dac_q are 0.
 
@@ -211,7 +211,7 @@ A word is transferred on a clk_stl edge at which stl_valid and stl_ready are bot
    * - 15:0
      - sequence number, one more than in the previous word (modulo 65,536)
 
-The words pass through an asynchronous FIFO of 16 words. stl_ready is low while the FIFO is full, and low while either side of the FIFO is in reset (see Resets). At most one word is taken from the FIFO, in frame cycle 0 of each frame. A word that is in the FIFO at least 8 clk_smp cycles before frame cycle 0 (counted from the clk_stl edge that transferred it) is taken in that frame. A word that arrives later is taken in that frame or the next. A frame that finds the FIFO empty uses zero for all three samples and increments UNDERFLOW_COUNT. The sequence number of each word taken is compared with the previous word's plus one, and a mismatch increments SEQUENCE_ERRORS. The first word after a reset of either side sets the reference and is not compared.
+The words pass through an asynchronous FIFO of 16 words. stl_ready is low while the FIFO is full, and low while either side of the FIFO is in reset (see Resets). Once a word is taken from a full FIFO, stl_ready rises at the third clk_stl edge after the clk_smp edge that takes it (the fourth if a synchronizer stage goes metastable). At most one word is taken from the FIFO, in frame cycle 0 of each frame. A word that is in the FIFO at least 8 clk_smp cycles before frame cycle 0 (counted from the clk_stl edge that transferred it) is taken in that frame. A word that arrives later is taken in that frame or the next. A frame that finds the FIFO empty uses zero for all three samples and increments UNDERFLOW_COUNT. The sequence number of each word taken is compared with the previous word's plus one, and a mismatch increments SEQUENCE_ERRORS. The first word after a reset of either side sets the reference and is not compared.
 
 Delay lines and latency
 -----------------------
@@ -243,7 +243,7 @@ After rst_smp_n or a write of CORR_LAG the sum is cleared and rebuilt. Products 
 
 While CONTROL.corr_enable is 0 the history is still written, but every sample restarts the sum, STATUS.corr_valid is 0 and CORR_PEAK and CORR_PEAK_TIME keep their values. Setting corr_enable restarts the sum as a write of CORR_LAG does. CORR_PEAK_TIME is the CYCLE_COUNT value in frame cycle 111 of the frame that completes the correlation sample at the peak. RX_COUNT and the ERROR_POWER blocks count valid cancelled samples only.
 
-pps_in passes a two-stage synchronizer. If the first clk_smp edge that samples pps_in high starts a cycle whose CYCLE_COUNT is C, PPS_TIME becomes C + 3. A read of PPS_TIME returns either the old or the new value in full, never a mixture.
+pps_in passes a two-stage synchronizer. PPS_TIME becomes the CYCLE_COUNT of the cycle that starts three edges after the first clk_smp edge that samples pps_in high, which is C + 3 once the frames run, where C is the CYCLE_COUNT of the cycle that the sampling edge starts. A pulse that is already high when rst_smp_n is released counts as a rising edge first sampled at the first clk_smp edge after the synchronized release. A read of PPS_TIME returns either the old or the new value in full, never a mixture.
 
 Registers
 ---------
@@ -443,6 +443,8 @@ Each unit takes a control register at a fixed point of the frame, as shown below
      - 0 for the transmit path, 1 and 57 for adaptation
    * - CONTROL.adapt_enable
      - 1 and 57
+   * - STATUS.fm_muted, STATUS.ofdm_muted
+     - 1 and 57 for adaptation. The flags change at edge 2, so the first-slot pass is gated by the flags of the frame before.
    * - CONTROL.coef_clear, STEP
      - 2 and 58
    * - CONTROL.corr_enable, CORR_LAG
@@ -503,7 +505,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - rst_adc_n
      - The receive front end is reset. STATUS.rx_valid falls, the canceller stops adapting and the correlator stops writing its history until the first valid receive sample after the release. The mix and decimation phase reload from the frame sequencer, so the receive samples after the release have the same phase as before. The frame sequencer keeps running.
    * - rst_ring_n
-     - The ring node is reset, ring_out_valid is low, and the bytes in the node's 16 stages are dropped. An access in flight completes or is dropped on the clk_smp side without a partial write. After the release the node forwards bytes again at once and serves frames only after it has seen ring_in_valid low.
+     - The ring node is reset, ring_out_valid is low, and the bytes in the node's 16 stages are dropped. An access in flight completes or is dropped on the clk_smp side without a partial write. After the release the node forwards the bytes that it samples from the third clk_ring edge after the release on, and serves frames for node 5 only after it has sampled ring_in_valid low at one of those edges.
 
 A request from the ring that reaches clk_smp while clk_smp is in reset is never performed later. After its reset the clk_smp side ignores the request line until it has seen it idle, and the ring node withdraws a request that has not completed when its header leaves.
 

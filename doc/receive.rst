@@ -85,7 +85,7 @@ Each arm has a 4-stage CIC decimator with a differential delay of one. Each inte
 
     rx = floor( sum(k = 0 .. 108) h(k) m(g - k) / 2^17 )
 
-where h is the 28-point box convolved with itself four times (sum 28^4, printed by ``python3 model/receive.py cic``) and g is the newest mixed sample. rx_i and rx_q are bits 32 to 17 of the comb output and lie in -19,208 to 19,205 without saturation. A full-scale tone at the mix frequency gives about 9,600.
+where h is the 28-point box convolved with itself four times (sum 28^4, printed by ``python3 model/receive.py cic``) and g is the newest mixed sample. rx_i and rx_q are bits 32 to 17 of the comb output and lie in -19,208 to 19,205 without saturation. A full-scale tone at the mix frequency gives about 19,200.
 
 Schedule
 ~~~~~~~~
@@ -200,7 +200,7 @@ Each arm forms 512 y plus 8,192 in a 26-bit accumulator, one coefficient digit a
 
     z = max(-127, min(127, floor((512 y + 8,192) / 2^14)))
 
-which is y / 32 rounded half up and saturated symmetrically, so products and sums never meet -128. The 8-bit full scale sits about 7.5 dB below the level of a full-scale ADC tone at the mix frequency, because the ADC range is set by the transmit coupling that the canceller removes.
+which is y / 32 rounded half up and saturated symmetrically, so products and sums never meet -128. The 8-bit full scale (127 x 32 = 4,064) sits about 13.5 dB below the level of a full-scale ADC tone at the mix frequency, because the ADC range is set by the transmit coupling that the canceller removes.
 
 A sample with err_valid low shifts nothing, forms no z and leaves the history and the sum as they are. The correlator stops in this way while rst_adc_n holds the receive path invalid, and continues with the next valid sample.
 
@@ -275,7 +275,7 @@ Each sample finishes at edge 34, well before the next first-slot sample in frame
 1PPS time stamp
 ---------------
 
-pps_in passes exc_sync, and its rising edge is carried two more cycles. If the first clk_smp edge that samples pps_in high starts a cycle in which CYCLE_COUNT is C, PPS_TIME becomes C + 3 at the fourth edge after it. PPS_TIME is one register loaded at one edge, so a read returns the old or the new value in full. A pulse longer than one clk_smp period is always seen, which the 100 ns minimum of pps_in covers.
+pps_in passes exc_sync, and its rising edge is carried two more cycles. PPS_TIME loads at the fourth edge after the first clk_smp edge that samples pps_in high, with the CYCLE_COUNT of the cycle that starts three edges after that sampling edge. Once the frames run this is C + 3, where C is the CYCLE_COUNT of the cycle that the sampling edge starts. Before frame cycle 0 of the first frame CYCLE_COUNT stays 0, so a pulse seen then gives 0 to 2. A pulse that is already high when rst_smp_n is released counts as a rising edge first sampled at the first clk_smp edge after the synchronized release. PPS_TIME is one register loaded at one edge, so a read returns the old or the new value in full. A pulse longer than one clk_smp period is always seen, which the 100 ns minimum of pps_in covers.
 
 Error power and sample count
 ----------------------------

@@ -10,7 +10,7 @@ Frame sequencer
 
 exc_frame counts frame cycles 0 to 111. A toggle register in the clk_adc domain, reset by the synchronized rst_adc_n, inverts on every clk_adc rising edge. clk_smp samples it on every edge. An edge that coincides with a clk_adc edge still sees the old value, so the sample changes only on the clk_smp edges between clk_adc edges, and a change seen in one cycle marks the next clk_smp edge as one that coincides with a clk_adc rising edge. This clk_adc to clk_smp path is a timed synchronous path, not a synchronizer.
 
-After the synchronized rst_smp_n is released, the sequencer waits until it holds two samples of the toggle and then starts frame cycle 0 on the next edge that coincides with a clk_adc rising edge. That is the third or the fourth clk_smp edge after the release, depending on the clk_adc phase, and every even frame cycle therefore starts on a clk_adc rising edge after any reset. The sequencer runs from then on until rst_smp_n, whatever rst_adc_n does later. While clk_adc is stopped or in reset at the release, no frame starts.
+After the synchronized rst_smp_n is released, the sequencer waits until it holds two samples of the toggle and then starts frame cycle 0 on the next edge that coincides with a clk_adc rising edge. That is the third or the fourth clk_smp edge after the release, depending on the clk_adc phase, and every even frame cycle therefore starts on a clk_adc rising edge after any reset. The sequencer runs from then on until rst_smp_n, whatever rst_adc_n does later. If clk_adc is stopped or rst_adc_n is asserted when rst_smp_n is released, frame cycle 0 starts on the second clk_adc rising edge after clk_adc runs with its synchronized reset released, which is the fourth rising edge after rst_adc_n is released.
 
 .. list-table::
    :header-rows: 1
