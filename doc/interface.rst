@@ -239,7 +239,7 @@ Correlator and time stamps
 
 The cancelled samples are decimated 2x to the OFDM sample rate, quantized to 8-bit I and Q and written to a history of 2,560 samples, one sample in each frame that has a valid receive sample in its second slot. The correlator keeps the sum over the last 112 samples of z(n)·conj(z(n-L)), where L is CORR_LAG, and the peak search reports the largest \|Re\| + \|Im\| of that sum in each window of 2,160 samples (one OFDM symbol) with the CYCLE_COUNT value of the sample at which it occurred. Of equal values, the first in the window is reported.
 
-After rst_smp_n or a write of CORR_LAG the sum is cleared and rebuilt. Products are added only once the history written since rst_smp_n covers the lag, the subtraction starts 112 samples after the first addition, and the peak search starts its first window once the sum covers 112 products. CORR_PEAK and CORR_PEAK_TIME keep their last values until the next window completes, and STATUS.corr_valid is 0 from the event until then.
+After rst_smp_n or a write of CORR_LAG the sum is cleared and rebuilt. Products are added only once the history written since rst_smp_n covers the lag, the subtraction starts 112 samples after the first addition, and the peak search starts its first window once the sum covers 112 products. CORR_PEAK and CORR_PEAK_TIME keep their last values until the first window of the rebuilt sum completes, and STATUS.corr_valid is 0 from the write until then. A window of the old sum that ends after the write loads nothing.
 
 While CONTROL.corr_enable is 0 the history is still written, but every sample restarts the sum, STATUS.corr_valid is 0 and CORR_PEAK and CORR_PEAK_TIME keep their values. Setting corr_enable restarts the sum as a write of CORR_LAG does. CORR_PEAK_TIME is the CYCLE_COUNT value in frame cycle 111 of the frame that completes the correlation sample at the peak. RX_COUNT and the ERROR_POWER blocks count valid cancelled samples only.
 
@@ -458,7 +458,7 @@ Each unit takes a control register at a fixed point of the frame, as shown below
    * - FM_LEVEL
      - 54
 
-A write of CORR_LAG is also remembered until the next decimated sample, which then restarts the sum with the new lag, even when the written value equals the old one.
+A write of CORR_LAG is also remembered until the next decimated sample, which then restarts the sum with the new lag, even when the written value equals the old one. So is any cycle in which corr_enable is 0, so an enable that falls and rises between two samples restarts the sum.
 
 Register ring
 -------------

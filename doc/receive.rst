@@ -121,14 +121,14 @@ Schedule
      - clk_smp
      - rx_i, rx_q and rx_valid load, held through frame cycle 0 for the canceller's capture in frame cycle 58
 
-In steady operation every reload meets the counter's own wrap from 27 to 0, so the mix and decimation phase follow the frame. The output register has no reset, so a rst_adc_n that arrives while clk_smp reads it cannot change the sample. The valid flag is reset asynchronously and therefore crosses through exc_sync. rx_phase reaches the clk_adc domain over a timed path, and the output register reaches clk_smp one cycle and more after it loads, so every other path between the two clocks is an ordinary single-cycle path.
+In steady operation every reload meets the counter's own wrap from 27 to 0, so the mix and decimation phase follow the frame. The output register has no reset, so a rst_adc_n that arrives while clk_smp reads it cannot change the sample. The valid flag is reset asynchronously and therefore crosses through exc_sync. rx_phase and frame_run reach the clk_adc domain over timed paths, and the output register reaches clk_smp one cycle and more after it loads, so every other path between the two clocks is an ordinary single-cycle path. frame_run falls only with rst_smp_n, which clears its clk_adc copy asynchronously, and it rises three clk_smp cycles or more after that reset is released, while the copy is already out of reset.
 
 Settling and resets
 ~~~~~~~~~~~~~~~~~~~
 
-A settling count starts again at every clk_adc edge where a reload and a decimation do not coincide, which happens at a reload that moves the counter, and at every decimation while the frames are stopped. Otherwise each decimation raises the count, up to five. The valid flag loads with the output register and is set when the count is five, so the first valid sample after a restart is the fifth decimation that met a reload. Its 109 input samples were all captured after the counter took the frame's phase, and its combs worked on five decimations spaced exactly 28 samples apart, so it equals the uninterrupted filter output bit for bit.
+A settling count starts again at every clk_adc edge where a reload and a decimation do not coincide, which happens at a reload that moves the counter and at a decimation without a reload, and at every clk_adc edge while the frames are stopped. Otherwise each decimation raises the count, up to five. The valid flag loads with the output register and is set when the count is five, and it is cleared at every clk_adc edge while the frames are stopped, so the first valid sample after a restart is the fifth decimation that met a reload. Its 109 input samples were all captured after the counter took the frame's phase, and its combs worked on five decimations spaced exactly 28 samples apart, so it equals the uninterrupted filter output bit for bit.
 
-rst_adc_n resets the counter, the settling count, the valid flag, the ADC port register, the mix registers and the integrators, but not the combs or the output register. rx_valid falls at the next read after the synchronizer sees the flag low. It returns with the fifth decimation that meets a reload after the release, within seven slots of the release. After rst_smp_n alone the frames stop, the decimations no longer meet a reload and rx_valid falls. It returns with the fifth decimation that meets a reload after the frames start again, whatever their new phase relative to clk_adc, so a sample is never valid unless it was decimated at the frame's own phase.
+rst_adc_n resets the counter, the settling count, the valid flag, the ADC port register, the mix registers and the integrators, but not the combs or the output register. rx_valid falls at the next read after the synchronizer sees the flag low. It returns with the fifth decimation that meets a reload after the release, within seven slots of the release. After rst_smp_n alone the frames stop, and the settling count and the valid flag clear at the first clk_adc edge after the reset is asserted, however short the reset. rx_valid is reset with clk_smp, and it returns with the fifth decimation that meets a reload after the frames start again, whatever their new phase relative to clk_adc, so a sample is never valid unless it was decimated at the frame's own phase.
 
 Correlator
 ----------
@@ -232,14 +232,14 @@ Correlation sum
 
 With p(k) = z(k) conj(z(k - L)) the sum is S(n) = p(n - 111) + ... + p(n), kept as a running sum in two 23-bit registers. For each z(n) the correlator adds p(n) and subtracts p(n - 112), computing both from the history, one 8 x 8 real product a cycle.
 
-A restart clears the sum, the product count, the window count and corr_valid. It happens at rst_smp_n, at the first z(n) after any write of CORR_LAG (the same value included), and at every z(n) while corr_enable is 0. corr_lag, corr_lag_written and corr_enable are sampled at edge 13, while z(n) is processed. A write that arrives later applies to the next z(n).
+A restart clears the sum, the product count and the window count. It happens at rst_smp_n, at the first z(n) after any write of CORR_LAG (the same value included), and at the first z(n) after any cycle in which corr_enable is 0, so at every z(n) while it stays 0. corr_lag, corr_lag_written and corr_enable are sampled at edge 13, while z(n) is processed. A write that arrives later applies to the next z(n).
 
 After a restart, p(n) is added from the first z(n) for which the number of samples written before it since rst_smp_n (counted up to 2,048) is at least L, so every product uses history written since the reset. p(n - 112) is subtracted from 112 samples after the first addition on. The peak search takes S(n) from the first sample at which the sum holds 112 products, so every S(n) it sees is the full sum. The history keeps being written while corr_enable is 0, so a restart by a new lag or by corr_enable adds products at once when the history already covers the lag.
 
 Peak search
 ~~~~~~~~~~~
 
-The metric is ``|Re S(n)| + |Im S(n)|``, below 2 x 112 x 2 x 127^2 = 7,225,792. Windows are 2,160 consecutive full sums, the first starting at the first full sum after a restart. The peak of a window is its largest metric, the earliest of equal values, and its time is CYCLE_COUNT in frame cycle 111 of the second-slot sample that completed z(n). At the end of each window CORR_PEAK and CORR_PEAK_TIME load and corr_valid is set. They keep their values through a restart, while corr_valid is 0 from the restart until the next window ends.
+The metric is ``|Re S(n)| + |Im S(n)|``, below 2 x 112 x 2 x 127^2 = 7,225,792. Windows are 2,160 consecutive full sums, the first starting at the first full sum after a restart. The peak of a window is its largest metric, the earliest of equal values, and its time is CYCLE_COUNT in frame cycle 111 of the second-slot sample that completed z(n). At the end of each window CORR_PEAK and CORR_PEAK_TIME load and corr_valid is set. corr_valid clears at the clk_smp edge after a write of CORR_LAG and at every edge while corr_enable is 0. A window that ends after either event and before the restart that follows it belongs to the old sum, so it loads nothing and leaves corr_valid at 0. CORR_PEAK and CORR_PEAK_TIME keep their values until the first window after the restart ends, and corr_valid is set again then.
 
 Schedule
 ~~~~~~~~
@@ -294,10 +294,14 @@ The unit tests run with ``make -C tests/unit/receive`` against the cases that ``
      - Result
    * - exc_rx_front
      - 521 reads, 485 valid, 0 mismatches
+   * - exc_rx_front with exc_frame, rx_reset (11 rst_smp_n pulses of 1 ns to 400 ns, each restarting the frames)
+     - 184 reads, 114 valid, 0 mismatches, no sample valid from the pulse to the fifth decimation at the new frame phase
    * - exc_corr
      - 11,800 frames, 5 windows, 4 1PPS stamps, 0 mismatches
    * - exc_corr, corr_long
      - 9,330 frames, a window at lag 2,048 before and after rst_smp_n, 4 1PPS stamps, 0 mismatches
+   * - exc_corr, corr_restart (CORR_LAG written while a sample is processed, corr_enable 0 across a gap of samples, corr_enable 0 in frame cycles 20 to 30 of one frame)
+     - 13,700 frames, 4 windows, 4 1PPS stamps, 0 mismatches, corr_valid 0 and CORR_PEAK held from each event until the first window after the restart, none loaded by a window of the old sum
    * - exc_corr in Icarus (``make -C tests/unit/receive four-state``)
      - same result, with unknown err_i and err_q driven on every invalid sample
 

@@ -173,9 +173,13 @@ class FrontEndModel:
                     reload = phase_load
                     decimate = count == DECIMATION - 1
                     load = count == 4
-                    # settling counts decimations that coincide with a reload
-                    restart = reload != decimate
-                    if load:
+                    # settling counts decimations that coincide with a reload,
+                    # and only while the frames run
+                    stopped = smp_held or cycle_before is None
+                    restart = reload != decimate or stopped
+                    if stopped:
+                        adc_valid = False
+                    elif load:
                         adc_valid = settle == SETTLE_DECIMATIONS
                         data = cic_sample(mixed_i, mixed_q, newest) if adc_valid else None
                     if restart:
@@ -234,9 +238,13 @@ class CorrelatorModel:
 
     slot() takes the slot (0 for frame cycle 55, 1 for frame cycle 111), the
     cancelled sample and its err_valid, the CYCLE_COUNT of that cycle, and the
-    corr_lag and corr_enable values that the correlator samples while it
-    processes the decimated sample formed by a valid second-slot sample, with
-    lag_written set when CORR_LAG was written since the previous such sample.
+    corr_lag value that the correlator samples while it processes the
+    decimated sample formed by a valid second-slot sample. write_lag() and
+    set_enable() are called when CORR_LAG is written and when corr_enable
+    changes, between the samples. A write that arrives while a decimated
+    sample is processed, after the lag is sampled and before the window
+    ends, is given to slot() as write_during instead, and a short low pulse
+    of corr_enable there as enable_pulse.
     """
 
     def __init__(self):
@@ -250,6 +258,8 @@ class CorrelatorModel:
         self.corr_peak = 0
         self.corr_peak_time = 0
         self.corr_valid = 0
+        self.enable = 1
+        self.restart_pending = False
         self.power_sum = 0
         self.power_count = 0
         self.error_power = 0
@@ -277,15 +287,30 @@ class CorrelatorModel:
         w = self.history[index - lag]
         return (z[0] * w[0] + z[1] * w[1], z[1] * w[0] - z[0] * w[1])
 
-    def _correlate(self, time, lag, enable, lag_written):
+    def write_lag(self):
+        """CORR_LAG written: corr_valid clears at once and the next sample restarts the sum."""
+        self.restart_pending = True
+        self.corr_valid = 0
+
+    def set_enable(self, enable):
+        """corr_enable 0 in any cycle, however short, acts as a write of CORR_LAG."""
+        self.enable = enable
+        if not enable:
+            self.write_lag()
+
+    def _correlate(self, time, lag, write_during, enable_pulse):
         index = len(self.history) - 1
-        restart = not enable or lag_written
-        if restart:
+        if not self.enable or self.restart_pending:
             self.first_add = None
             self.window_count = 0
-            self.corr_valid = 0
-        if enable and self.first_add is None and min(index, HISTORY_COUNT_MAX) >= lag:
+            self.restart_pending = False
+        if self.enable and self.first_add is None and min(index, HISTORY_COUNT_MAX) >= lag:
             self.first_add = index
+        if write_during:
+            self.write_lag()
+        if enable_pulse:
+            self.set_enable(0)
+            self.set_enable(1)
         z_i, z_q = self.history[index]
         if self.first_add is None:
             self.records.append(SampleRecord(index, z_i, z_q, 0, 0, 0, False, time))
@@ -307,14 +332,17 @@ class CorrelatorModel:
             self.window_max = metric
             self.window_time = time
         if self.window_count == WINDOW_LENGTH - 1:
-            self.corr_peak = self.window_max
-            self.corr_peak_time = self.window_time
-            self.corr_valid = 1
+            # a window of the old sum that ends after a write or a disable loads nothing
+            if not self.restart_pending:
+                self.corr_peak = self.window_max
+                self.corr_peak_time = self.window_time
+                self.corr_valid = 1
             self.window_count = 0
         else:
             self.window_count += 1
 
-    def slot(self, second, err_i, err_q, err_valid, time, lag=LAG_MAX, enable=1, lag_written=False):
+    def slot(self, second, err_i, err_q, err_valid, time, lag=LAG_MAX, write_during=False,
+             enable_pulse=False):
         if not err_valid:
             return None
         self.rx_count = (self.rx_count + 1) & COUNT_MASK
@@ -329,7 +357,7 @@ class CorrelatorModel:
             return None
         self.even = [(err_i, err_q)] + self.even[:5]
         self.history.append(self._decimate())
-        self._correlate(time, lag, enable, lag_written)
+        self._correlate(time, lag, write_during, enable_pulse)
         return self.records[-1]
 
 

@@ -78,23 +78,25 @@ module exc_corr (
     wire step_start = step == 5'd0;
     wire step_end = step == STEP_LAST;
 
-    // a write of CORR_LAG, or corr_enable low, clears the sum and starts it again
+    // A write of CORR_LAG, or corr_enable low in any cycle, is remembered until the
+    // next z(n), which restarts the sum. An enable that falls and rises again between
+    // two samples must still restart it.
     reg  [11:0] lag;
     reg  [11:0] history_count;
     reg  [6:0]  products;
     reg         add_now;
     reg         subtract_now;
-    reg         lag_write_pending;
+    reg         restart_pending;
 
-    wire restart = ~corr_enable | lag_write_pending | corr_lag_written;
+    wire restart = ~corr_enable | restart_pending | corr_lag_written;
 
     always @(posedge clk_smp or negedge rst_smp_n) begin
         if (!rst_smp_n) begin
-            lag_write_pending <= 1'b0;
+            restart_pending <= 1'b0;
         end else if (step_start) begin
-            lag_write_pending <= 1'b0;
-        end else if (corr_lag_written) begin
-            lag_write_pending <= 1'b1;
+            restart_pending <= 1'b0;
+        end else if (corr_lag_written | ~corr_enable) begin
+            restart_pending <= 1'b1;
         end
     end
 
@@ -424,11 +426,9 @@ module exc_corr (
             history_count <= 12'd0;
             products <= 7'd0;
             window_count <= 12'd0;
-            corr_valid <= 1'b0;
         end else if (sum_clear) begin
             products <= 7'd0;
             window_count <= 12'd0;
-            corr_valid <= 1'b0;
         end else if (step_end) begin
             write_pointer <= write_pointer == HISTORY_LAST ? 12'd0 : write_pointer + 12'd1;
             if (history_count != HISTORY_FULL) begin
@@ -439,10 +439,21 @@ module exc_corr (
             end
             if (eligible) begin
                 window_count <= window_last ? 12'd0 : window_count + 12'd1;
-                if (window_last) begin
-                    corr_valid <= 1'b1;
-                end
             end
+        end
+    end
+
+    // A window that ends between a lag write or corr_enable low and the restart
+    // belongs to the old sum, so it neither sets corr_valid nor loads the peak.
+    wire window_done = step_end & eligible & window_last & ~restart;
+
+    always @(posedge clk_smp or negedge rst_smp_n) begin
+        if (!rst_smp_n) begin
+            corr_valid <= 1'b0;
+        end else if (restart) begin
+            corr_valid <= 1'b0;
+        end else if (window_done) begin
+            corr_valid <= 1'b1;
         end
     end
 
@@ -465,7 +476,7 @@ module exc_corr (
 
     exc_clock_gate u_gate_peak (
         .clk       (clk_smp),
-        .enable    (step_end & eligible & window_last),
+        .enable    (window_done),
         .scan_en   (scan_en),
         .gated_clk (peak_clk)
     );

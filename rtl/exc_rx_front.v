@@ -31,6 +31,20 @@ module exc_rx_front (
         end
     end
 
+    // frame_run in clk_adc
+    // frame_run falls asynchronously with rst_smp_n, so the same reset clears this
+    // flag at once. It rises over the timed clk_smp to clk_adc path, and frame_run
+    // is still low for three clk_smp cycles after the reset's release.
+    reg frames_running;
+
+    always @(posedge clk_adc or negedge rst_smp_n) begin
+        if (!rst_smp_n) begin
+            frames_running <= 1'b0;
+        end else begin
+            frames_running <= frame_run;
+        end
+    end
+
     // slot counter, also the mix phase in its two low bits
     reg [4:0] count;
     reg [2:0] settle;
@@ -38,9 +52,9 @@ module exc_rx_front (
     wire decimate = count == LAST_COUNT;
     wire load = count == LOAD_COUNT;
 
-    // A reload that moves the counter, or a decimation without a reload while
-    // the frames are stopped, starts the settling count again.
-    wire restart = phase_load ^ decimate;
+    // A reload that moves the counter, a decimation without a reload, or any
+    // cycle with the frames stopped starts the settling count again.
+    wire restart = (phase_load ^ decimate) | ~frames_running;
 
     always @(posedge clk_adc or negedge rst_adc_n) begin
         if (!rst_adc_n) begin
@@ -146,6 +160,8 @@ module exc_rx_front (
 
     always @(posedge clk_adc or negedge rst_adc_n) begin
         if (!rst_adc_n) begin
+            data_valid <= 1'b0;
+        end else if (!frames_running) begin
             data_valid <= 1'b0;
         end else if (load) begin
             data_valid <= settle == SETTLED;

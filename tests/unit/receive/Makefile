@@ -11,8 +11,8 @@ CORR := rtl/exc_corr.v rtl/exc_corr_halfband.v rtl/exc_rx_monitor.v rtl/exc_pps.
 .PHONY: test front corr four-state cases
 
 test: front corr
-	@cd $(BUILD) && passed=$$(cat front.log corr.log corr_long.log | grep -c ' PASS$$'); \
-	failed=$$((3 - passed)); \
+	@cd $(BUILD) && passed=$$(cat front.log reset.log corr.log corr_long.log corr_restart.log | grep -c ' PASS$$'); \
+	failed=$$((5 - passed)); \
 	echo "receive: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -21,6 +21,9 @@ front:
 	cd $(ROOT) && iverilog -g2012 -o $(BUILD)/rx_front.vvp tests/unit/receive/rx_front_tb.v $(FRONT) $(COMMON)
 	cd $(ROOT) && vvp -n $(BUILD)/rx_front.vvp > $(BUILD)/front.log || true
 	@grep -v '\$$finish' $(BUILD)/front.log
+	cd $(ROOT) && iverilog -g2012 -o $(BUILD)/rx_reset.vvp tests/unit/receive/rx_reset_tb.v rtl/exc_frame.v $(FRONT) $(COMMON)
+	cd $(ROOT) && vvp -n $(BUILD)/rx_reset.vvp > $(BUILD)/reset.log || true
+	@grep -v '\$$finish' $(BUILD)/reset.log
 
 corr:
 	@mkdir -p $(BUILD)
@@ -30,6 +33,8 @@ corr:
 	@grep -v '^- ' $(BUILD)/corr.log
 	cd $(ROOT) && $(BUILD)/corr_obj/Vcorr_tb +case=corr_long > $(BUILD)/corr_long.log || true
 	@grep -v '^- ' $(BUILD)/corr_long.log
+	cd $(ROOT) && $(BUILD)/corr_obj/Vcorr_tb +case=corr_restart > $(BUILD)/corr_restart.log || true
+	@grep -v '^- ' $(BUILD)/corr_restart.log
 
 # exc_corr in Icarus, about 90 s, with unknown values on every invalid sample
 four-state:

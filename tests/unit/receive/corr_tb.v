@@ -76,6 +76,7 @@ module corr_tb;
 
     // cancelled samples in frame cycles 55 and 111, unknown when not valid,
     // and the lag, its write and enable for the sample of frame cycle 111 from cycle 60
+    // or, for a write during the sample before, from cycle 20 or 33
     reg [15:0] err_i = 16'd0;
     reg [15:0] err_q = 16'd0;
     reg        err_valid = 1'b0;
@@ -103,8 +104,20 @@ module corr_tb;
             corr_lag_written <= frame_input[85] & ~frame_input[86];
             corr_enable <= frame_input[84];
         end
-        if (frame_run && frame_cycle == 7'd11 && frame > 0 && inputs[frame - 1][86]) begin
+        if (frame_run && frame_cycle == 7'd11 && frame > 0 && inputs[frame - 1][86:85] == 2'b11) begin
             corr_lag_written <= 1'b1;
+        end
+        if (frame_run && frame_cycle == (frame_input[86] ? 7'd32 : 7'd19) && frame_input[87]) begin
+            corr_lag <= frame_input[83:72];
+            corr_lag_written <= 1'b1;
+        end
+
+        // enable pulse, low in frame cycles 20 to 30
+        if (frame_run && frame_cycle == 7'd19 && frame_input[69]) begin
+            corr_enable <= 1'b0;
+        end
+        if (frame_run && frame_cycle == 7'd30 && frame_input[69]) begin
+            corr_enable <= 1'b1;
         end
     end
 

@@ -100,7 +100,7 @@ def front_end_cases(rng):
     print("front end: %d ADC samples, %d read events, %d valid" % (samples, len(events), valid))
 
 
-def correlator_signal(frames, rng, symbols):
+def correlator_signal(noise, symbols):
     """Complex noise at the slot rate with a cyclic prefix copied at twice each lag.
 
     The copied stretches are stronger than the rest, so that the peak of each
@@ -108,13 +108,14 @@ def correlator_signal(frames, rng, symbols):
 
     symbols lists (first decimated sample, lag). The slots 2m (frame cycle 55)
     and 2m + 1 (frame cycle 111) of frame m form z(m), so copying slots from
-    2a - 10 on by 2L slots repeats z(a) .. z(a + 111) at z(a + L).
+    2a - 10 on by 2L slots repeats z(a) .. z(a + 111) at z(a + L). noise holds
+    standard normal I and Q values for every slot.
     """
-    slots = 2 * frames
+    slots = len(noise)
     level = np.full(slots, 200.0)
     for first, _ in symbols:
         level[max(0, 2 * first - 10):2 * (first + receive.SUM_LENGTH)] = 1100.0
-    signal = np.round(rng.standard_normal((slots, 2)) * level[:, None]).astype(np.int64)
+    signal = np.round(noise * level[:, None]).astype(np.int64)
     for first, lag in symbols:
         for slot in range(2 * first - 10, 2 * (first + receive.SUM_LENGTH)):
             if 0 <= slot and slot + 2 * lag < slots:
@@ -122,11 +123,13 @@ def correlator_signal(frames, rng, symbols):
     return np.clip(signal, -32768, 32767)
 
 
-def correlator_input(frame, signal, valid, lags, writes, late, enables):
-    word = (int(late[frame]) << 2) | (int(writes[frame]) << 1) | int(enables[frame])
+def correlator_input(frame, signal, valid, lags, writes, late, enables, during, pulses):
+    word = (int(during[frame]) << 3) | (int(late[frame]) << 2) | (int(writes[frame]) << 1) | int(enables[frame])
     word = (word << 12) | int(lags[frame])
+    # the pulse flag sits in the first slot's valid field, so the word keeps its width
     for slot in (2 * frame, 2 * frame + 1):
-        word = (word << 4) | int(valid[slot])
+        flags = int(valid[slot]) | (int(pulses[frame]) << 1 if slot == 2 * frame else 0)
+        word = (word << 4) | flags
         word = (word << 16) | (int(signal[slot, 0]) & 0xFFFF)
         word = (word << 16) | (int(signal[slot, 1]) & 0xFFFF)
     return word
@@ -149,6 +152,46 @@ def correlator_expected(expected):
     return words
 
 
+def run_correlator(signal, valid, lags, writes, late, enables, during, pulses):
+    """The testbench's input words and the model's state in frame cycle 100 of every frame.
+
+    A write of CORR_LAG comes in frame cycle 60, or with late in frame cycle 12
+    of the next frame. during marks a write in frame cycle 20, or with late in
+    frame cycle 33, while the decimated sample of the previous frame is processed.
+    pulses marks corr_enable low in frame cycles 20 to 30 only, in the same place.
+    """
+    frames = len(lags)
+    model = receive.CorrelatorModel()
+    inputs = []
+    expected = []
+    record = receive.SampleRecord(0, 0, 0, 0, 0, 0, False, 0)
+    for frame in range(frames):
+        first = model.slot(0, int(signal[2 * frame, 0]), int(signal[2 * frame, 1]),
+                           int(valid[2 * frame]), frame * receive.FRAME_CYCLES + 55)
+        if writes[frame] and not late[frame]:
+            model.write_lag()
+        model.set_enable(int(enables[frame]))
+        expected.append((model.state(), record))
+        if writes[frame] and late[frame]:
+            model.write_lag()
+        write_next = frame + 1 < frames and bool(during[frame + 1])
+        pulse_next = frame + 1 < frames and bool(pulses[frame + 1])
+        second = model.slot(1, int(signal[2 * frame + 1, 0]), int(signal[2 * frame + 1, 1]),
+                            int(valid[2 * frame + 1]), frame * receive.FRAME_CYCLES + 111,
+                            int(lags[frame]), write_next, pulse_next)
+        if second is not None:
+            record = second
+        else:
+            if write_next:
+                model.write_lag()
+            if pulse_next:
+                model.set_enable(0)
+                model.set_enable(1)
+        assert first is None
+        inputs.append(correlator_input(frame, signal, valid, lags, writes, late, enables, during, pulses))
+    return inputs, expected
+
+
 def correlator_cases(rng):
     frames = 11800
     lag_change = 4600
@@ -161,7 +204,7 @@ def correlator_cases(rng):
     for first in range(900, frames, receive.WINDOW_LENGTH):
         lag = 64 if first + receive.SUM_LENGTH + 100 < lag_change else 100
         symbols.append((first, lag))
-    signal = correlator_signal(frames, rng, symbols)
+    signal = correlator_signal(rng.standard_normal((2 * frames, 2)), symbols)
 
     # err_valid low for slots from the second slot of one frame to the first of another
     valid = np.ones(2 * frames, dtype=np.int64)
@@ -176,27 +219,10 @@ def correlator_cases(rng):
     late[same_lag] = 1
     enables = np.ones(frames, dtype=np.int64)
     enables[disable[0]:disable[1]] = 0
+    during = np.zeros(frames, dtype=np.int64)
+    pulses = np.zeros(frames, dtype=np.int64)
 
-    model = receive.CorrelatorModel()
-    inputs = []
-    expected = []
-    record = receive.SampleRecord(0, 0, 0, 0, 0, 0, False, 0)
-    pending = False
-    for frame in range(frames):
-        pending = pending or bool(writes[frame])
-        first = model.slot(0, int(signal[2 * frame, 0]), int(signal[2 * frame, 1]),
-                           int(valid[2 * frame]), frame * receive.FRAME_CYCLES + 55)
-        state = model.state()
-        expected.append((state, record))
-        second = model.slot(1, int(signal[2 * frame + 1, 0]), int(signal[2 * frame + 1, 1]),
-                            int(valid[2 * frame + 1]), frame * receive.FRAME_CYCLES + 111,
-                            int(lags[frame]), int(enables[frame]), pending)
-        if second is not None:
-            record = second
-            pending = False
-        assert first is None
-        inputs.append(correlator_input(frame, signal, valid, lags, writes, late, enables))
-
+    inputs, expected = run_correlator(signal, valid, lags, writes, late, enables, during, pulses)
     write_hex("corr_input.hex", inputs, 22)
     write_hex("corr_expected.hex", correlator_expected(expected), 40)
     write_hex("corr_scenario.hex", [frames, 0], 8)
@@ -227,13 +253,15 @@ def correlator_reset_cases(rng):
     reset = 5000
     frames = reset + 4330
     symbols = [(1000, lag), (reset + 1000, lag)]
-    signal = correlator_signal(frames, rng, symbols)
+    signal = correlator_signal(rng.standard_normal((2 * frames, 2)), symbols)
     valid = np.ones(2 * frames, dtype=np.int64)
     lags = np.full(frames, lag)
     writes = np.zeros(frames, dtype=np.int64)
     writes[[0, reset]] = 1
     late = np.zeros(frames, dtype=np.int64)
     enables = np.ones(frames, dtype=np.int64)
+    during = np.zeros(frames, dtype=np.int64)
+    pulses = np.zeros(frames, dtype=np.int64)
 
     model = receive.CorrelatorModel()
     epoch_start = 0
@@ -241,24 +269,21 @@ def correlator_reset_cases(rng):
     expected = []
     peaks = set()
     record = receive.SampleRecord(0, 0, 0, 0, 0, 0, False, 0)
-    pending = False
     for frame in range(frames):
         if frame == reset:
             model = receive.CorrelatorModel()
             epoch_start = reset
             record = receive.SampleRecord(0, 0, 0, 0, 0, 0, False, 0)
-            pending = False
         base = (frame - epoch_start) * receive.FRAME_CYCLES
-        pending = pending or bool(writes[frame])
         model.slot(0, int(signal[2 * frame, 0]), int(signal[2 * frame, 1]), 1, base + 55)
+        if writes[frame]:
+            model.write_lag()
         expected.append((model.state(), record))
-        second = model.slot(1, int(signal[2 * frame + 1, 0]), int(signal[2 * frame + 1, 1]), 1,
-                            base + 111, lag, 1, pending)
-        record = second
-        pending = False
+        record = model.slot(1, int(signal[2 * frame + 1, 0]), int(signal[2 * frame + 1, 1]), 1,
+                            base + 111, lag)
         if model.corr_valid:
             peaks.add((epoch_start, model.corr_peak_time))
-        inputs.append(correlator_input(frame, signal, valid, lags, writes, late, enables))
+        inputs.append(correlator_input(frame, signal, valid, lags, writes, late, enables, during, pulses))
 
     write_hex("corr_long_input.hex", inputs, 22)
     write_hex("corr_long_expected.hex", correlator_expected(expected), 40)
@@ -279,12 +304,165 @@ def correlator_reset_cases(rng):
           % (lag, frames, reset, offsets))
 
 
+def frame_start(release):
+    """Edge after which frame cycle 0 begins, for a clk_smp reset held through edge release:
+    the first even edge at least three edges after the release."""
+    return release + 3 if release % 2 else release + 4
+
+
+def front_reset_cases(rng):
+    """Short rst_smp_n pulses through exc_frame, each followed by frames at a new phase.
+
+    Each pulse is given by the frame cycle after whose edge it is asserted and
+    its width. The raw reset changes 3 ns after an edge, with edges 12 ns apart,
+    so a pulse asserted after edge e is held by the synchronizer through the
+    second edge after its end. The frame cycles are chosen so that no decimation
+    falls between the assertion and the new frame 0 except in the last pulse, and
+    two pulses start the new frames at the old slot phase.
+    """
+    period_ps = 12000
+    pulses_ns = ((20, 39), (77, 39), (10, 1), (63, 1), (2, 100), (57, 100),
+                 (0, 400), (59, 400), (50, 1), (47, 39), (30, 400))
+    adc_release = 20
+    smp_release = 40
+    starts = [frame_start(smp_release + 2)]
+    smp_resets = [(-1, smp_release + 2)]
+    scenario_pulses = []
+    assert_edge = starts[0] + 20 * receive.FRAME_CYCLES
+    for cycle, width in pulses_ns:
+        assert_edge += cycle
+        width_ps = width * 1000
+        first_edge = assert_edge + (3000 + width_ps) // period_ps + 1
+        smp_resets.append((assert_edge, first_edge + 1))
+        starts.append(frame_start(first_edge + 1))
+        scenario_pulses += [assert_edge, width_ps]
+        assert_edge = starts[-1] + 6 * receive.FRAME_CYCLES
+    last_edge = assert_edge
+
+    samples = last_edge // 2 + 8
+    adc = front_end_signal(samples, rng)
+    model = receive.FrontEndModel(adc, frame_starts=starts,
+                                  adc_resets=((-1, release_last_adc(adc_release)),),
+                                  smp_resets=smp_resets)
+    events = model.run(last_edge)
+
+    scenario = [smp_release, adc_release, last_edge, len(events), samples, len(pulses_ns)]
+    write_hex("front_reset_scenario.hex", scenario, 8)
+    write_hex("front_reset_pulses.hex", scenario_pulses, 8)
+    write_hex("front_reset_adc.hex", adc, 4)
+    words = []
+    for event in events:
+        if event.rx_valid:
+            words.append((1 << 32) | ((event.rx_i & 0xFFFF) << 16) | (event.rx_q & 0xFFFF))
+        else:
+            words.append(0)
+    write_hex("front_reset_expected.hex", words, 9)
+    valid = sum(1 for event in events if event.rx_valid)
+    phases = [(start - previous) % receive.SLOT_CYCLES for previous, start in zip(starts, starts[1:])]
+    print("front end with short rst_smp_n: %d pulses, %d read events, %d valid, new frames %s cycles after a slot"
+          % (len(pulses_ns), len(events), valid, phases))
+
+
+def first_window_end(expected, after):
+    return next(frame for frame in range(after + 1, len(expected)) if expected[frame][0].corr_valid)
+
+
+def correlator_restart_cases(rng):
+    """CORR_LAG written while a decimated sample is processed, in the middle of a
+    window and in the frame whose sample ends a window, then corr_enable cleared
+    while no sample is valid, and later cleared for eleven cycles between two
+    valid samples in the middle of a window.
+
+    The frames of the later events depend on where the windows end, so the model
+    is run once for each event to find them.
+    """
+    frames = 13700
+    symbols = [(first, 64 if first < 3000 else 100) for first in range(900, frames, receive.WINDOW_LENGTH)]
+
+    # The frames past 8,200 take their noise from a generator of their own, so that
+    # the cases generated after this one keep their inputs.
+    noise = np.concatenate((rng.standard_normal((2 * 8200, 2)),
+                            np.random.default_rng(8).standard_normal((2 * (frames - 8200), 2))))
+    signal = correlator_signal(noise, symbols)
+    valid = np.ones(2 * frames, dtype=np.int64)
+    lags = np.full(frames, 64)
+    writes = np.zeros(frames, dtype=np.int64)
+    writes[0] = 1
+    late = np.zeros(frames, dtype=np.int64)
+    enables = np.ones(frames, dtype=np.int64)
+    during = np.zeros(frames, dtype=np.int64)
+    pulses = np.zeros(frames, dtype=np.int64)
+
+    def run():
+        return run_correlator(signal, valid, lags, writes, late, enables, during, pulses)
+
+    # a new lag written in frame cycle 20, in the middle of the second window
+    _, expected = run()
+    first_end = first_window_end(expected, 0)
+    lag_change = first_end + 1000
+    lags[lag_change:] = 100
+    during[lag_change] = 1
+
+    # the same lag written in frame cycle 33 of the frame whose sample ends a window
+    _, expected = run()
+    dropped_end = first_window_end(expected, lag_change)
+    during[dropped_end] = 1
+    late[dropped_end] = 1
+
+    # corr_enable cleared and set again around a gap of invalid samples, and the
+    # samples resume while it is still 0 so that the sum restarts
+    _, expected = run()
+    last_end = first_window_end(expected, dropped_end)
+    gap = (last_end + 100, last_end + 150)
+    disable = (last_end + 120, last_end + 160)
+    valid[2 * gap[0] + 1:2 * gap[1] + 1] = 0
+    enables[disable[0]:disable[1]] = 0
+
+    # corr_enable low in frame cycles 20 to 30 of one frame, in the middle of the
+    # window after that restart, where the old sum would end its next window at held_end
+    _, expected = run()
+    restart_end = first_window_end(expected, disable[1])
+    pulse = restart_end + 1000
+    held_end = restart_end + receive.WINDOW_LENGTH
+    pulses[pulse] = 1
+    held = [entry[0] for entry in expected]
+
+    inputs, expected = run()
+    state = [entry[0] for entry in expected]
+    pulse_end = first_window_end(expected, pulse)
+    checks = (state[first_end].corr_valid == 1,
+              state[lag_change - 1].corr_valid == 1 and state[lag_change].corr_valid == 0,
+              state[dropped_end].corr_valid == 0,
+              state[dropped_end].corr_peak_time == state[first_end].corr_peak_time,
+              state[last_end].corr_valid == 1,
+              state[disable[0] - 1].corr_valid == 1 and state[disable[0]].corr_valid == 0,
+              state[pulse - 1].corr_valid == 1 and state[pulse].corr_valid == 0,
+              held[held_end].corr_peak_time != held[held_end - 1].corr_peak_time,
+              state[held_end].corr_valid == 0,
+              state[held_end].corr_peak == state[pulse].corr_peak,
+              state[held_end].corr_peak_time == state[pulse].corr_peak_time,
+              pulse_end > held_end and pulse_end + 100 < frames)
+    if not all(checks):
+        raise SystemExit("correlator restart case does not reach its events: %s" % (checks,))
+
+    write_hex("corr_restart_input.hex", inputs, 22)
+    write_hex("corr_restart_expected.hex", correlator_expected(expected), 40)
+    write_hex("corr_restart_scenario.hex", [frames, 0], 8)
+    print("correlator with writes during a sample: %d frames, windows end in frames %d, %d (dropped) and %d, "
+          "lag written in frame %d, corr_enable 0 in frames %d to %d without samples"
+          % (frames, first_end, dropped_end, last_end, lag_change, disable[0], gap[1] - 1))
+    print("corr_enable pulse in frame %d: window ends in frame %d, none in frame %d where the old sum would end one, "
+          "next in frame %d" % (pulse, restart_end, held_end, pulse_end))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(7)
     front_end_cases(rng)
     correlator_cases(rng)
     correlator_reset_cases(rng)
+    correlator_restart_cases(rng)
+    front_reset_cases(rng)
     return 0
 
 
