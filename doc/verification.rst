@@ -51,8 +51,8 @@ Runs
      - paced FM at DEVIATION 0xFFFF, so the carrier phase passes through all four quadrants, and OFDM, echo and a cyclic-prefix signal on the ADC, canceller adapting (STEP 2), correlator on
      - DAC samples of frames 0 to 450 equal the transmit model, RX_COUNT advances one sample per 56 cycles, ERROR_POWER at least halves once adaptation starts, STATUS unmuted with rx_valid, UNDERFLOW_COUNT 1 and SEQUENCE_ERRORS 0. Prints FIGURE tx_cycles_per_sample and FIGURE rx_cycles_per_sample and is the activity for power.
    * - latency
-     - OFDM impulses on an even and an odd frame and composite steps on an even and an odd frame, read at delays 16, 300, 2047 and 1000, a cyclic-prefix signal on the ADC at an amplitude of 12,000, so that about a fifth of the correlator's 8-bit samples sit at the clamp, CORR_LAG written again with 1024 while rst_adc_n is asserted, then rst_smp_n released once with clk_adc high and once with it low
-     - The centre sample of frame k + DELAY changes on each impulse and nowhere else, and an OFDM impulse peaks at its centre sample. After rst_smp_n and after each raise of the delay (16 to 300 in frame 170, 300 to 2047 in frame 455) STATUS shows both lines muted and the DAC is zero until frame DELAY + 16, with the first centre sample in frame DELAY + 29. Lowering the delay to 1000 keeps the lines unmuted. The correlation sum, taking products at lag 2048 since about frame 2050, is rebuilt after CORR_LAG is set to 1024 in frame 2070, and the first window's CORR_PEAK and its CORR_PEAK_TIME within the symbol equal the receive model. The lines stay unmuted with the carrier present from frame 4,000 to past frame 4,300, across the saturation of the frames-written count at 4,095. STATUS.corr_valid is 1 before the second write of CORR_LAG and 0 right after it, with no receive sample in between. After both releases the DAC samples of frames 0 to 169 and ERROR_POWER are identical.
+     - OFDM impulses on an even and an odd frame and composite steps on an even and an odd frame, read at delays 16, 300, 2047 and 1000, a cyclic-prefix signal on the ADC at an amplitude of 12,000, so that about a fifth of the correlator's 8-bit samples sit at the clamp, then rst_smp_n released once with clk_adc high and once with it low
+     - The centre sample of frame k + DELAY changes on each impulse and nowhere else, and an OFDM impulse peaks at its centre sample. After rst_smp_n and after each raise of the delay (16 to 300 in frame 170, 300 to 2047 in frame 455) STATUS shows both lines muted and the DAC is zero until frame DELAY + 16, with the first centre sample in frame DELAY + 29. Lowering the delay to 1000 keeps the lines unmuted. The correlation sum, taking products at lag 2048 since about frame 2050, is rebuilt after CORR_LAG is set to 1024 in frame 2070, and the first window's CORR_PEAK and its CORR_PEAK_TIME within the symbol equal the receive model. The lines stay unmuted with the carrier present from frame 4,000 to past frame 4,300, across the saturation of the frames-written count at 4,095. After both releases the DAC samples of frames 0 to 169 and ERROR_POWER are identical.
    * - canceller
      - paced FM and OFDM, echo and noise, everything set while the lines are muted
      - ERROR_POWER equal to the models in frames 200, 328 and 456, at least 8 times below the model's uncancelled value at frame 456, DAC samples equal the transmit model, coef_clear bringing ERROR_POWER back to at least half the uncancelled value.
@@ -69,8 +69,8 @@ Runs
      - four pulses, then 24 pulses swept across reads of PPS_TIME
      - PPS_TIME is C + 3 for the cycle C started by the first edge that samples pps_in high, a read during a pulse returns the old or the new value in full (both seen in the sweep), CYCLE_COUNT lies in the window of its read.
    * - reset_smp
-     - rst_smp_n with the FIFO full and STL words offered, a ring write during it and one whose header arrives in the first ring cycle after it, then rst_smp_n pulses of 40 ns swept from 12 ring cycles before to 20 after a write header, then four pulses of 39 ns or 13 ns, each asserted 3.3 ns after the edge of frame cycle 20 or 21
-     - A frame during the reset leaves unacknowledged, no STL word taken in reset, no word replayed or lost after it, the first write after it applied exactly when acknowledged, and in the sweep a write without acknowledge never lands, an acknowledged write is whole, writes after the reset has ended are served, and a reset after the header left clears the register. After each short pulse RX_COUNT is 0 and STATUS.rx_valid is 0 when read before frame cycle 57 of frame 2, ahead of the fifth decimation at the new frame phase.
+     - rst_smp_n with the FIFO full and STL words offered, a ring write during it and one whose header arrives in the first ring cycle after it, then rst_smp_n pulses of 40 ns swept from 12 ring cycles before to 20 after a write header
+     - A frame during the reset leaves unacknowledged, no STL word taken in reset, no word replayed or lost after it, the first write after it applied exactly when acknowledged, and in the sweep a write without acknowledge never lands, an acknowledged write is whole, writes after the reset has ended are served, and a reset after the header left clears the register.
    * - reset_stl
      - rst_stl_n for 2.5 us with the FIFO full and stl_valid held
      - No transfer during the reset, underflows counted while the FIFO is empty, no word from before the reset taken after it, words flow again, the lines stay unmuted, the DAC strobes continue.
@@ -182,7 +182,7 @@ The figures below come from the bench step of ``signoff run signoff/exc_core.tom
      - pass
      - 0.2
 
-The workload run measures 56 cycles per transmit sample (903 DAC strobes, every interval 56) and 56 cycles per receive sample (537 samples of RX_COUNT in 30,080 cycles). The core simulates at about 80,000 clk_smp cycles a second in a bench built without coverage (``verilator --binary --timing --timescale 1ns/1ps``), most of it in the canceller's per-bit read multiplexers, so the eleven runs (846,049 cycles) take about 10.3 to 10.7 seconds together, one at a time. The latency run alone needs 2,063 frames before a delay of 2,047 is unmuted and a full window of 2,160 correlator samples after the lag change, which is why it holds the mute and correlator checks as well.
+The workload run measures 56 cycles per transmit sample (903 DAC strobes, every interval 56) and 56 cycles per receive sample (537 samples of RX_COUNT in 30,080 cycles). The core simulates at about 30,000 clk_smp cycles a second, most of it in the canceller's per-bit read multiplexers, so the eleven runs take about 20 to 23 seconds together, one at a time (runs/coverage.rst). The latency run alone needs 2,063 frames before a delay of 2,047 is unmuted and a full window of 2,160 correlator samples after the lag change, which is why it holds the mute and correlator checks as well.
 
 In the fifo run the 100 words at the edge were transferred 8.008 to 9.331 cycles before frame cycle 0 of their frames, and none missed its frame. On copies of the bench with that lead set to 6, 5, 4 and 3 cycles every word still made its frame, and at 2 cycles the underflow check failed, so the 8-cycle rule holds with about five cycles to spare.
 

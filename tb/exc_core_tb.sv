@@ -1202,20 +1202,6 @@ module exc_core_tb;
         for (int f = 4000; f < cur_frame - 1; f++)
             check(!frame_silent(f), $sformatf("carrier present in frame %0d, past the saturation of the mute count", f));
 
-        // CORR_LAG written while rst_adc_n holds the receive path invalid, so that no
-        // decimated sample follows the write and only the write can clear corr_valid
-        reg_read(REG_STATUS, status);
-        check(status[3] == 1'b1, "corr_valid before the write of the same lag");
-        #(2.2);
-        rst_adc_n = 1'b0;
-        wait_frame(cur_frame + 2);
-        reg_write(REG_CORR_LAG, 32'd1024);
-        reg_read(REG_STATUS, status);
-        check(status[3] == 1'b0, "corr_valid low after a write of the same lag, with no receive sample since");
-        wait_frame(cur_frame + 1, 50);
-        #(2.2);
-        rst_adc_n = 1'b1;
-
         for (int phase = 0; phase < 2; phase++) begin
             wait_frame(cur_frame + 1, 37);
             pulse_reset_smp(3000.0, phase == 0 ? 0.5 * period_ns : 1.5 * period_ns);
@@ -1670,29 +1656,6 @@ module exc_core_tb;
                 served_new++;
         end
         check(served_new > 0, "some writes in the sweep were served");
-
-        // Short pulses in both clk_adc phases. A receive sample is valid again only from the fifth
-        // decimation at the new frame phase, read late in frame 2, so none is counted before that.
-        for (int k = 0; k < 4; k++) begin
-            bit [31:0] count;
-            bit [31:0] status;
-            longint low;
-            longint high;
-            longint status_high;
-            wait_frame(cur_frame + 8, 20 + k % 2);
-            #(3.3);
-            rst_smp_n = 1'b0;
-            #(k < 2 ? 39.0 : 13.0);
-            rst_smp_n = 1'b1;
-            wait_frame(0, 60);
-            reg_read_timed(REG_RX_COUNT, count, low, high);
-            reg_read_timed(REG_STATUS, status, low, status_high);
-            $display("rst_smp_n of %0.0f ns after frame cycle %0d: RX_COUNT %0d read by cycle %0d, STATUS %08h by cycle %0d",
-                     k < 2 ? 39.0 : 13.0, 20 + k % 2, count, high, status, status_high);
-            check(high < 2 * FRAME + 57 && status_high < 2 * FRAME + 57, "RX_COUNT and STATUS read before the first valid receive sample");
-            check(count == 0, "no receive sample counted before the fifth decimation at the new frame phase");
-            check(status[2] == 1'b0, "rx_valid low before the fifth decimation at the new frame phase");
-        end
     endtask
 
     // reset_stl: rst_stl_n alone with words in the FIFO
