@@ -276,8 +276,13 @@ foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
         if {![llength $end_cell] || ![llength $start_cell]} {
             continue
         }
+        # rst_smp_n reaches u_rx_front.frames_running's clear from a port, through its
+        # synchronizer's clear arc, and a port is no crossing register
         set end_clock_pin [get_pins -of_objects $end_cell -filter "is_clock"]
         set start_clock_pin [get_pins -of_objects $start_cell -filter "is_clock"]
+        if {![llength $end_clock_pin] || ![llength $start_clock_pin]} {
+            continue
+        }
         if {$to eq "clk_smp"} {
             dict set smp_crossing [get_full_name $end_clock_pin] 1
             dict set adc_crossing [get_full_name $start_clock_pin] 1

@@ -153,10 +153,13 @@ foreach {from to} {clk_adc clk_smp clk_smp clk_adc} {
         if {![llength $end_cell] || ![llength $start_cell]} {
             continue
         }
-        dict set [expr {$to eq "clk_smp" ? "smp_crossing" : "adc_crossing"}] \
-            [get_full_name [get_pins -of_objects $end_cell -filter "is_clock"]] 1
-        dict set [expr {$to eq "clk_smp" ? "adc_crossing" : "smp_crossing"}] \
-            [get_full_name [get_pins -of_objects $start_cell -filter "is_clock"]] 1
+        set end_clock_pin [get_pins -quiet -of_objects $end_cell -filter "is_clock"]
+        set start_clock_pin [get_pins -quiet -of_objects $start_cell -filter "is_clock"]
+        if {![llength $end_clock_pin] || ![llength $start_clock_pin]} {
+            continue
+        }
+        dict set [expr {$to eq "clk_smp" ? "smp_crossing" : "adc_crossing"}] [get_full_name $end_clock_pin] 1
+        dict set [expr {$to eq "clk_smp" ? "adc_crossing" : "smp_crossing"}] [get_full_name $start_clock_pin] 1
     }
 }
 set smp_arrivals [lmap pin [get_pins [dict keys $smp_crossing]] {trim_arrival $pin}]
