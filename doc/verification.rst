@@ -189,7 +189,7 @@ In the fifo run the 100 words at the edge were transferred 8.008 to 9.331 cycles
 Mutants
 -------
 
-``signoff run signoff/exc_core.toml --only lock,design,bench,coverage,mutants -j 4`` catches 29 of the 30 mutants drawn over all modules (one more was proved equivalent and replaced) and 19 of the 20 drawn in control logic. Two survive. The same run covers 100% of the lines (1,065 of 1,065) and 98.7% of the branches (457 of 463).
+``signoff run signoff/exc_core.toml --only lock,design,bench,coverage,mutants -j 4`` catches 29 of the 30 mutants drawn over all modules (one more was proved equivalent and replaced) and 18 of the 20 drawn in control logic. Three survive. The same run covers 100% of the lines (1,075 of 1,075) and 98.7% of the branches (462 of 468).
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +200,8 @@ Mutants
      - The CORDIC then goes on rotating after its sixteenth stage. The interpolator takes the carrier only in the cycle after that stage, and every start reloads the rotation, so no output changes. The mutants check's own proof gave no verdict within its time limit. The transmit unit test proves the mutant equivalent at exc_mod's outputs from a start of zeros under any inputs (Transmit path, Verification).
    * - exc_stl_fifo, saturation of SEQUENCE_ERRORS
      - Without the saturation the count wraps to 0 after 65,535 mismatches. At most one word is taken a frame, so a run would need 65,535 frames (about four minutes of simulation). The control unit test drives the count to saturation on exc_stl_fifo and fails on this change.
+   * - exc_rx_front, frames_running stuck at 1
+     - The receive front end then clears its settling count and valid flag only at a decimation that misses a reload, so only a rst_smp_n shorter than a slot shows the change. The reset_smp run holds rst_smp_n for longer. The receive unit test rx_reset pulses rst_smp_n for 1 to 400 ns and fails on this change (18 mismatches).
 
 Not covered
 -----------
