@@ -197,12 +197,21 @@ while {1} {
 }
 set removed 0
 set shift 0
+# The last step drives the root's two branches and is the largest (0.329 ns at ss in run
+# core-receive-mends-1, where taking it out would have left a crossing skew of 0.647 ns), so an
+# inner step is taken out instead when the last one would widen the crossing skew too far.
 while {$adc_latest - $shift > $adc_latency_limit && [llength $chain]} {
-    set buffer [lindex $chain end]
-    set step [expr {[trim_arrival [get_pins [$buffer getName]/X] clk_adc] - [trim_arrival [get_pins [$buffer getName]/A] clk_adc]}]
-    set skew [expr {max([tcl::mathfunc::max {*}$smp_arrivals], [tcl::mathfunc::max {*}$adc_arrivals] - $shift - $step)
-        - min([tcl::mathfunc::min {*}$smp_arrivals], [tcl::mathfunc::min {*}$adc_arrivals] - $shift - $step)}]
-    if {$skew > $crossing_skew_limit} {
+    set buffer ""
+    foreach candidate [lreverse $chain] {
+        set step [expr {[trim_arrival [get_pins [$candidate getName]/X] clk_adc] - [trim_arrival [get_pins [$candidate getName]/A] clk_adc]}]
+        set skew [expr {max([tcl::mathfunc::max {*}$smp_arrivals], [tcl::mathfunc::max {*}$adc_arrivals] - $shift - $step)
+            - min([tcl::mathfunc::min {*}$smp_arrivals], [tcl::mathfunc::min {*}$adc_arrivals] - $shift - $step)}]
+        if {$skew <= $crossing_skew_limit} {
+            set buffer $candidate
+            break
+        }
+    }
+    if {$buffer eq ""} {
         break
     }
     set input [[$buffer findITerm A] getNet]
@@ -217,7 +226,7 @@ while {$adc_latest - $shift > $adc_latency_limit && [llength $chain]} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     lappend rewired $input
-    set chain [lrange $chain 0 end-1]
+    set chain [lsearch -all -inline -not -exact $chain $buffer]
     set shift [expr {$shift + $step}]
     incr removed
 }
