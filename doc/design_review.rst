@@ -319,7 +319,7 @@ The top's tree and its trim changed for release 1.2 (sink groups split at the ma
    * - F1
      - high
      - The removal of clk_adc root buffers stops when the crossing skew would pass 0.55 ns. With a clk_smp crossing register at 3.45 ns and a last buffer of 0.25 ns (estimate), the buffer stays and clk_adc's latest register stays over 3.0 ns, although removing it would have met both limits (skew 0.58 ns).
-     - No change in this release. The two limits can conflict. The trim then keeps the crossing skew within 0.55 ns and leaves clk_adc's insertion over its limit, and clock_report fails that miss on the routed database. The crossing registers of clk_smp lie beside the ADC pins, near the root: 3.071 to 3.225 ns at ss against the top's latest of 3.476 ns, and one buffer of 0.21 ns came out with clk_adc's latest at 2.958 ns and the skew at 0.338 ns.
+     - No change in this release. The two limits can conflict. The trim then keeps the crossing skew within 0.55 ns and leaves clk_adc's insertion over its limit, and clock_report fails that miss on the routed database. The crossing registers of clk_smp lie beside the ADC pins, near the root: 3.071 to 3.225 ns at ss against the top's latest of 3.476 ns, and one buffer of 0.21 ns came out with clk_adc's latest at 2.958 ns and the skew at 0.338 ns. The case then occurred in the build with the receive mends (run core-receive-mends-1: a last buffer of 0.329 ns, clk_adc's latest at 3.103 ns), and since then the trim takes out an inner buffer when the last would pass 0.55 ns (one of 0.218 ns in core-receive-mends-2, clk_adc's latest 2.865 ns, crossing skew 0.519 ns at ss).
      - clock_report of exc_core at ss, tt and ff (signoff-core-16 and signoff-core-17, the release 1.2 run)
    * - F2
      - high

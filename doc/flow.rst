@@ -436,7 +436,7 @@ flow/scripts/extract.tcl extracts the detailed routes' parasitics with each corn
 flow/scripts/eco.tcl reads the routed database with those parasitics and reports setup and hold at each corner. It then works in this order:
 
 #. Slow clock leaves. Every clock net with a register clock pin over 140 ps at tt (the specification's limit is 150 ps) gets a twin of its driver, fed from the same net and placed at the centre of the far half of its sinks, which move to the twin. No stage is added, so the registers' latency hardly moves. On the canceller one leaf of nine registers spread over about 300 um had 160 ps (run canceller-eco-2). A clock branch whose far buffers and gates see more than 0.9 ns at ss gets a twin the same way. The canceller lowers that limit to 0.4 ns in its ECO settings (flow/exc_canceller.eco.tcl, which only the ECO reads, so that a change there redoes the ECO and not the stages before it): on the recovered canceller one level-3 branch of 1,114 registers carried 0.328 pF against 0.17 to 0.21 pF on the others, and its port registers arrived up to 0.376 ns after the mean at ss, against the 0.3 ns that sign-off allows (run signoff-canceller-17); a twin of it brought the latest register's distance from the mean from 0.399 to 0.206 ns in a scratch trial (run canceller-twin-trial-1). A net fed straight from a clock port gets no twin, since the twin would draw the port's net across the block.
-#. Clock trim, at the top in the first two passes (flow/exc_core.clock_trim.tcl). The tree stage balances on estimated wires, and routed, one arm came out up to 0.4 ns early (clk_smp skew 0.919 ns at ss, run signoff-core-9), or upper nets that went round the canceller and the SRAMs came out up to 0.9 ns late. Arrivals are read at ss midway between early and late, as the clock report takes them, and the canceller's registers count with its pin's arrival plus the range in its clock_arrivals_ss.txt. The canceller is placed first: its registers spread by about 0.42 ns, so clkbuf_2 buffers (about 0.17 ns each) go ahead of its trunk until its latest register lies about 0.1 ns under the top's latest. Every clk_smp leaf whose earliest register then lies more than 0.45 ns before the latest register of either level gets clkbuf_8 buffers between its net and its registers, one for each 0.25 ns of the shortfall (rounded up, at most three), and every such SRAM clock pin the same beside the pin. Release 1.1 used clkbuf_16 steps (559 at the top). At ss on a load of 40 fF the Liberty tables give 0.280 ns and a slew of 0.105 ns for a clkbuf_8, against 0.272 ns and 0.080 ns for a clkbuf_16, at about half the area and power. Sinks are only delayed, so the latest register stays where the tree put it. clk_adc then gets clkbuf_16 buffers at its root for the skew at the crossing (the latest minus the earliest of the crossing registers of both clocks) over 0.45 ns, as long as its latest register stays within 2.95 ns. Where its latest register is already above 2.95 ns, the tree stage's clkbuf_4 buffers at its root are taken out instead, from the last one back, each counted at its own extracted delay, until the latest register is within 2.95 ns, as long as the crossing skew stays within 0.55 ns (one buffer of 0.21 ns in run core-build-area-2). Each pass trims once, on its own extraction: the new nets have no extracted wires until the next pass, and timed again in the same pass they looked about 0.1 ns faster than they were, so that leaves collected up to four buffers and the latest register rose from 3.44 to 4.46 ns in a trial.
+#. Clock trim, at the top in the first two passes (flow/exc_core.clock_trim.tcl). The tree stage balances on estimated wires, and routed, one arm came out up to 0.4 ns early (clk_smp skew 0.919 ns at ss, run signoff-core-9), or upper nets that went round the canceller and the SRAMs came out up to 0.9 ns late. Arrivals are read at ss midway between early and late, as the clock report takes them, and the canceller's registers count with its pin's arrival plus the range in its clock_arrivals_ss.txt. The canceller is placed first: its registers spread by about 0.42 ns, so clkbuf_2 buffers (about 0.17 ns each) go ahead of its trunk until its latest register lies about 0.1 ns under the top's latest. Every clk_smp leaf whose earliest register then lies more than 0.45 ns before the latest register of either level gets clkbuf_8 buffers between its net and its registers, one for each 0.25 ns of the shortfall (rounded up, at most three), and every such SRAM clock pin the same beside the pin. Release 1.1 used clkbuf_16 steps (559 at the top). At ss on a load of 40 fF the Liberty tables give 0.280 ns and a slew of 0.105 ns for a clkbuf_8, against 0.272 ns and 0.080 ns for a clkbuf_16, at about half the area and power. Sinks are only delayed, so the latest register stays where the tree put it. clk_adc then gets clkbuf_16 buffers at its root for the skew at the crossing (the latest minus the earliest of the crossing registers of both clocks) over 0.45 ns, as long as its latest register stays within 2.95 ns. Where its latest register is already above 2.95 ns, the tree stage's clkbuf_4 buffers at its root are taken out instead, each counted at its own extracted delay, until the latest register is within 2.95 ns, as long as the crossing skew stays within 0.55 ns (one buffer of 0.21 ns in run core-build-area-2). The last buffer drives the root's two branches and is the largest step (0.329 ns at ss in run core-receive-mends-1, against 0.218 ns for the one before it). It goes first unless it would take the crossing skew past 0.55 ns, and the nearest inner one that keeps the skew within that goes instead. Each pass trims once, on its own extraction: the new nets have no extracted wires until the next pass, and timed again in the same pass they looked about 0.1 ns faster than they were, so that leaves collected up to four buffers and the latest register rose from 3.44 to 4.46 ns in a trial.
 #. Long detours. Every signal net with a load over 0.95 ns at ss gets a buf_16 half way along its detailed route from the driver to that load, which drives the loads nearer to that point than to the driver. The route is read from the net's wires, split wherever a branch meets a segment, and searched for the shortest path. The top's router takes some nets round the canceller, whose abstract blocks met1 to met4, with up to 2.2 mm of wire for ends 0.7 to 1 mm apart, and repair_design buffers only along the straight line across the canceller (42 pins on eight nets over 1 ns at ss in run signoff-core-4).
 #. Macro outputs over their load limit. An SRAM's read data pin allows 27.6 fF, and repair_design left one read data net that the router took round the crowded strip beside the SRAM's pins (54 fF of wire for loads 45 um away, 66.9 fF at the pin in run signoff-core-11). Every macro pin that the timing check lists over its capacitance limit gets a buf_4 beside it, which takes over all of the net's loads.
 #. repair_design on the extracted parasitics, then setup repair and hold repair. These repairs buffer and size along the straight line between a net's pins, and see the nets that this stage has changed without extracted wires.

@@ -81,7 +81,7 @@ Clocks
 
 clk_adc rises with every second rising edge of clk_smp, and every path between the two is timed single-cycle against that phase at the block's pins. The chip must deliver both clocks to the block's pins with the edge alignment that the synthesizer gives them. The converters take their clocks straight from the synthesizer, and the ADC and DAC budgets are counted from clk_adc and clk_smp at the block's pins. Any difference in arrival between a converter's clock pin and the block's clock pin therefore comes off those budgets, so the chip must route each clock to the converter and to the block with matched delay. clk_stl and clk_ring are asynchronous to clk_smp and to each other, and their budgets are counted from their own trees inside the block, which the Liberty views include.
 
-Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-17 and signoff-canceller-19, the release 1.2 run, in ns):
+Insertion delay from each clock pin to the registers, as routed (scripts/clock_report.tcl on signoff-core-18 and signoff-canceller-21, the build with the receive mends, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +91,27 @@ Insertion delay from each clock pin to the registers, as routed (scripts/clock_r
      - tt
      - ff
    * - clk_smp, registers of both levels
-     - 2.950 to 3.476
-     - 1.634 to 1.960
-     - 1.083 to 1.291
+     - 2.885 to 3.329
+     - 1.598 to 1.859
+     - 1.054 to 1.234
    * - clk_smp, SRAM clock pins
-     - 3.069 to 3.262
-     - 1.713 to 1.828
-     - 1.139 to 1.196
+     - 2.920 to 3.142
+     - 1.637 to 1.764
+     - 1.087 to 1.168
    * - clk_adc
-     - 2.831 to 2.958
-     - 1.552 to 1.637
-     - 1.022 to 1.088
+     - 2.532 to 2.865
+     - 1.363 to 1.562
+     - 0.896 to 1.039
    * - clk_stl
-     - 1.630 to 1.964
-     - 0.890 to 1.075
-     - 0.589 to 0.713
+     - 1.665 to 1.974
+     - 0.926 to 1.081
+     - 0.626 to 0.717
    * - clk_ring
-     - 1.687 to 1.988
-     - 0.915 to 1.119
-     - 0.597 to 0.747
+     - 1.642 to 1.935
+     - 0.898 to 1.098
+     - 0.589 to 0.734
 
-Every clock is within the specification's insertion limits (3.5 ns on clk_smp, 3.0 ns on the others) and every domain within the skew limit of 0.6 ns. clk_adc's latest register is 0.042 ns under its limit at ss, and clk_smp's 0.024 ns under its own. The canceller's registers lie 2.268 to 2.644 ns behind its own clk_smp pin at ss when a buf_4 drives that pin.
+Every clock is within the specification's insertion limits (3.5 ns on clk_smp, 3.0 ns on the others) and every domain within the skew limit of 0.6 ns. clk_adc's latest register is 0.135 ns under its limit at ss, and clk_smp's 0.171 ns under its own. The skew at the clk_smp and clk_adc crossing registers is 0.519 ns at ss, 0.081 ns under its limit. The canceller's registers lie 2.268 to 2.644 ns behind its own clk_smp pin at ss when a buf_4 drives that pin.
 
 Port budgets
 ------------

@@ -261,7 +261,7 @@ A span is the width plus the height of a group. At the top, a set of sinks that 
 
 The top's tree is then balanced at ss with placement parasitics. Clock wires are estimated with the met3 and met4 capacitance for neighbours 1.5 um away, which extraction gave on the long upper nets that run clear of the macros. Leaf nets whose registers arrive early get buffers between the net and their registers until they lie within 0.35 ns below the latest leaf. The canceller's trunk, or else the buffer that feeds the top's roots, gets buffers until the canceller's registers agree with the top's within 0.12 ns, with the canceller counted by the mean arrival of its routed registers behind its pin. Each SRAM's clock pin gets buffers beside it until it lies within 0.175 ns below the mean of the top's registers, since the SRAM clock pins count in clk_smp's skew. clk_adc, clk_stl and clk_ring get local trees from the tool's builder. clk_adc is delayed at its root towards clk_smp at the registers that pass data between the two clocks, but its crossing registers no further than 2.9 ns at ss.
 
-The estimate sees every net as a straight tree. Upper nets that run round the canceller, whose abstract blocks met1 to met4, or across the SRAMs came out up to twice their length once routed, and nets clear of them lighter than estimated, so the routed tree is balanced once more on its extracted parasitics, in the first two passes of the ECO. The canceller's trunk first gets clkbuf_2 buffers (0.155 to 0.185 ns each at ss), their count rounded to the nearest step, so that its latest register lies about 0.1 ns under the top's latest. Every leaf, and every SRAM clock pin, whose earliest sink then lies more than 0.45 ns under the latest register of either level gets one clkbuf_8 for each 0.25 ns of the shortfall, rounded up, at most three a pass. A clkbuf_16 ahead of a leaf took 0.19 to 0.26 ns at ss once extracted, and the Liberty tables put a clkbuf_8 within 10 ps of it on a leaf of 40 fF at half its area. clk_adc gets clkbuf_16 buffers at its root while the skew at the crossing registers is over 0.45 ns and its latest register stays within 2.95 ns. Where its latest register is already over 2.95 ns, the tree stage's buffers at its root are taken out instead, the last first, each counted at its extracted delay, while the crossing skew stays within 0.55 ns. With the recovered canceller the routed clk_adc registers came out 0.22 to 0.27 ns later than the tree stage's estimate. Apart from those clk_adc buffers, sinks are only delayed, so the insertion is set by the tree, and the trim closes the skew. The settings of each step are given in the implementation flow chapter.
+The estimate sees every net as a straight tree. Upper nets that run round the canceller, whose abstract blocks met1 to met4, or across the SRAMs came out up to twice their length once routed, and nets clear of them lighter than estimated, so the routed tree is balanced once more on its extracted parasitics, in the first two passes of the ECO. The canceller's trunk first gets clkbuf_2 buffers (0.155 to 0.185 ns each at ss), their count rounded to the nearest step, so that its latest register lies about 0.1 ns under the top's latest. Every leaf, and every SRAM clock pin, whose earliest sink then lies more than 0.45 ns under the latest register of either level gets one clkbuf_8 for each 0.25 ns of the shortfall, rounded up, at most three a pass. A clkbuf_16 ahead of a leaf took 0.19 to 0.26 ns at ss once extracted, and the Liberty tables put a clkbuf_8 within 10 ps of it on a leaf of 40 fF at half its area. clk_adc gets clkbuf_16 buffers at its root while the skew at the crossing registers is over 0.45 ns and its latest register stays within 2.95 ns. Where its latest register is already over 2.95 ns, the tree stage's buffers at its root are taken out instead, each counted at its extracted delay, while the crossing skew stays within 0.55 ns. The last one, which drives the root's two branches, is the largest step and goes first unless it would take the crossing skew past 0.55 ns, and an inner one goes in its place then. With the recovered canceller the routed clk_adc registers came out 0.22 to 0.27 ns later than the tree stage's estimate. Apart from those clk_adc buffers, sinks are only delayed, so the insertion is set by the tree, and the trim closes the skew. The settings of each step are given in the implementation flow chapter.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -289,7 +289,7 @@ A clkbuf_16 stage at ss takes about 0.55 ns when it drives 0.15 to 0.3 pF, the w
      - about 2.9 ns at placement
      - about 2.6 ns at placement
 
-The canceller's registers at the top follow its pin, which the top's trunk reaches in about 0.7 ns, so both levels meet at about 3.0 to 3.3 ns at ss, and routing adds 0.1 to 0.2 ns. The recovered canceller's registers lie about 0.2 ns later behind its pin than in release 1.1 (2.27 to 2.64 ns at ss), and the top is balanced to them, so the latest clk_smp register of release 1.2 lies at 3.476 ns at ss, 24 ps under the limit (runs signoff-core-16 in the project's folder and signoff-core-17 from a clean checkout). Every clk_smp sink, the SRAM clock pins included, is balanced to lie within 0.55 ns below the latest register of either level (0.45 ns for the top's leaves, and the canceller's own spread of about 0.42 ns under a latest register placed about 0.1 ns under the top's). The release figures per corner are given in the integration notes.
+The canceller's registers at the top follow its pin, which the top's trunk reaches in about 0.7 ns, so both levels meet at about 3.0 to 3.3 ns at ss, and routing adds 0.1 to 0.2 ns. The recovered canceller's registers lie about 0.2 ns later behind its pin than in release 1.1 (2.27 to 2.64 ns at ss), and the top is balanced to them, so the latest clk_smp register lies at 3.329 ns at ss in the build with the receive mends (signoff-core-18), and lay at 3.476 ns in release 1.2 (signoff-core-17). Every clk_smp sink, the SRAM clock pins included, is balanced to lie within 0.55 ns below the latest register of either level (0.45 ns for the top's leaves, and the canceller's own spread of about 0.42 ns under a latest register placed about 0.1 ns under the top's). The release figures per corner are given in the integration notes.
 
 Power
 -----

@@ -109,3 +109,7 @@ signoff-core-16,exc_core,"whole sign-off with --record in the project's folder o
 signoff-canceller-19,exc_canceller,"release 1.2: whole sign-off in make signoff on the clean build of 9ce6605 with the lock beside it: SIGNOFF PASS, 28 passed, lock and record included (figures as recorded from signoff-canceller-18); setup +0.103 / +4.920 / +5.983 ns, hold +0.467 / +0.198 / +0.098 ns at ss / tt / ff; 29.2 mW at tt",26529,326164,69.4,0.103,0.0,0.098,,0,0,release-1.2.rst
 signoff-core-17,exc_core,"release 1.2: whole sign-off in the same make signoff: SIGNOFF PASS, 31 passed, lock, levels and record included (figures as recorded from signoff-core-16); setup +0.020 / +2.919 / +3.710 ns, hold +0.294 / +0.128 / +0.054 ns; scan shift, four-state, flat timing, clock_report, hold_area and ir_share pass; make views and make converter-timing pass",28835,322013,39.5,0.020,0.0,0.054,,0,0,release-1.2.rst
 canceller-power-1.1,exc_canceller,"release 1.1's canceller built again from a clean clone of 5099b6c (make final-canceller, 8 threads) and its sign-off's power check alone: 36,872 cells placed, setup +0.906 ns at ss before the last ECO pass, 23.209 mW at tt; by cell kind against signoff-canceller-19, the clock network 9.91 to 14.85 mW (816 to 1,362 gates and clones, 154 to 292 clkbuf_16 tree levels), buffers 2.51 to 3.38, logic 6.52 to 6.72",36872,310094,,0.906,0.0,0.095,,,,area-recovery.rst
+signoff-canceller-20,exc_canceller,"the canceller rebuilt by make on the replaced machine (RTL and flow as release 1.2), sign-off: SIGNOFF FAIL on lock alone (tb/exc_core_tb.sv, held by the specification's lock, had been changed); every other check passed with release 1.2's figures",26529,326164,69.4,0.103,0.0,0.098,,0,0,receive-mends.rst
+signoff-canceller-21,exc_canceller,"the same databases after the top-level bench went back to its locked content: SIGNOFF PASS, 28 passed, lock and record included; figures equal to signoff-canceller-19",26529,326164,69.4,0.103,0.0,0.098,,0,0,receive-mends.rst
+core-receive-mends-1,exc_core,"RTL with the receive mends: tree stage stopped on STA-2204 (a port's input buffer taken for a crossing register), then from the tree stage through the fourth ECO pass, stopped by hand: clk_adc latest 3.103 ns at ss, no root buffer taken out (last step 0.329 ns would have left a crossing skew of 0.647 ns); global route setup +0.749 ns, hold +0.362 ns at ss",,,,0.749,0.0,0.077,,0,,receive-mends.rst
+signoff-core-18,exc_core,"core-receive-mends-2 (from the tree stage with the inner root step taken out) signed off with --record: SIGNOFF PASS, 30 passed, record written; setup +1.377 / +3.395 / +4.010 ns, hold +0.297 / +0.101 / +0.032 ns; clk_adc latest 2.865 ns, crossing skew 0.519 ns at ss; scan shift, four-state, own checks, views and converter timing pass",29001,321777,39.5,1.377,0.0,0.032,,0,0,receive-mends.rst
