@@ -37,7 +37,12 @@ The trim script is an input of the tree stage, so the run went again from the tr
     clock trim: crossing skew 0.263 ns, clk_adc latest 3.103 ns at ss, 0 buffers
     clock trim: 1 clk_adc root buffers taken out, 0.218 ns earlier, crossing skew about 0.456 ns
 
-The sign-off run signoff-core-18 (``--record``) ended in SIGNOFF PASS, 30 passed, and wrote runs/signoff.csv, since the setup slack moved by more than the record's 2% of the period. signoff-core-19 then checked the same databases against that record (result in the table below). ``make scan-shift``, ``make test-four-state`` and ``make own-checks`` passed on these databases, and ``make views`` and ``make converter-timing`` passed on the same build: the Liberty check within 0.5 ps on each of its 126 lines at every corner of both levels, and the converter views within 11 ps of the SDC's port budgets (adc_data[3] at ss).
+The sign-off run signoff-core-18 (``--record``) ended in SIGNOFF PASS, 30 passed, and wrote runs/signoff.csv, since the setup slack moved by more than the record's 2% of the period. signoff-core-19 then checked the same databases against that record and ended in SIGNOFF PASS, 31 passed, lock, levels, goals and record included::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS exc_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make scan-shift``, ``make test-four-state`` and ``make own-checks`` passed on these databases, and ``make views`` and ``make converter-timing`` passed on the same build: the Liberty check within 0.5 ps on each of its 126 lines at every corner of both levels, and the converter views within 11 ps of the SDC's port budgets (adc_data[3] at ss).
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +88,8 @@ The sign-off run signoff-core-18 (``--record``) ended in SIGNOFF PASS, 30 passed
      - 96.7%, 90%
 
 The worst setup path at ss is now stl_valid to stl_ready_reg (+1.377 ns). The FIFO's empty flag path, the worst of release 1.2 at +0.020 ns, is not among the worst since the placement changed. The crossing skew rose to 0.519 ns at ss, 0.081 ns under the specification's 0.6 ns, because clk_adc now sits one inner root step earlier than in release 1.2 while clk_smp's crossing registers reach 3.283 ns. The third mutant that survives the locked bench is u_rx_front.frames_running stuck at 1, which only a rst_smp_n shorter than a slot shows. The receive unit test rx_reset fails on it (18 mismatches).
+
+CI (.ci/run on a clean clone of e805951 with an empty HOME) passed, 22:00 to 22:13 UTC.
 
 Not run
 -------

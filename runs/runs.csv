@@ -113,3 +113,4 @@ signoff-canceller-20,exc_canceller,"the canceller rebuilt by make on the replace
 signoff-canceller-21,exc_canceller,"the same databases after the top-level bench went back to its locked content: SIGNOFF PASS, 28 passed, lock and record included; figures equal to signoff-canceller-19",26529,326164,69.4,0.103,0.0,0.098,,0,0,receive-mends.rst
 core-receive-mends-1,exc_core,"RTL with the receive mends: tree stage stopped on STA-2204 (a port's input buffer taken for a crossing register), then from the tree stage through the fourth ECO pass, stopped by hand: clk_adc latest 3.103 ns at ss, no root buffer taken out (last step 0.329 ns would have left a crossing skew of 0.647 ns); global route setup +0.749 ns, hold +0.362 ns at ss",,,,0.749,0.0,0.077,,0,,receive-mends.rst
 signoff-core-18,exc_core,"core-receive-mends-2 (from the tree stage with the inner root step taken out) signed off with --record: SIGNOFF PASS, 30 passed, record written; setup +1.377 / +3.395 / +4.010 ns, hold +0.297 / +0.101 / +0.032 ns; clk_adc latest 2.865 ns, crossing skew 0.519 ns at ss; scan shift, four-state, own checks, views and converter timing pass",29001,321777,39.5,1.377,0.0,0.032,,0,0,receive-mends.rst
+signoff-core-19,exc_core,"the same databases as signoff-core-18, checked against the record it wrote: SIGNOFF PASS, 31 passed, lock, levels, goals and record (18 of 18) included; figures as signoff-core-18",29001,321777,39.5,1.377,0.0,0.032,,0,0,receive-mends.rst
