@@ -305,4 +305,4 @@ The unit tests run with ``make -C tests/unit/receive`` against the cases that ``
    * - exc_corr in Icarus (``make -C tests/unit/receive four-state``)
      - same result, with unknown err_i and err_q driven on every invalid sample
 
-The five peaks fall within three samples of the ends of the copies, where the halfband's reach spreads the top of the correlation, and both peaks of corr_long two samples before them. corr_long failed on a copy of the RTL whose first read address ignored bit 11 of the lag, and on a copy whose history count was not reset by rst_smp_n, while the first case passed on both.
+The five peaks fall within three samples of the ends of the copies, where the halfband's reach spreads the top of the correlation, and both peaks of corr_long two samples before them. corr_long failed on a copy of the RTL whose first read address ignored bit 11 of the lag, and on a copy whose history count was not reset by rst_smp_n, while the first case passed on both. The clear of PPS_TIME by rst_smp_n is checked at the ports of exc_core by the PPS_TIME reset simulation (Verification of exc_core, PPS_TIME across clk_smp resets).

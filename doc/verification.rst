@@ -203,6 +203,8 @@ Mutants
    * - exc_rx_front, frames_running stuck at 1
      - The receive front end then clears its settling count and valid flag only at a decimation that misses a reload, so only a rst_smp_n shorter than a slot shows the change. The reset_smp run holds rst_smp_n for longer. The receive unit test rx_reset pulses rst_smp_n for 1 to 400 ns and fails on this change (18 mismatches).
 
+The mutants check draws its mutants at random, and one-line changes outside its draw can survive the testbench too. With the clear of pps_time in exc_pps left out, every run of the testbench passes, because the bench reads PPS_TIME after the first reset only, where the register starts at 0 in Verilator's two-state simulation, and never after a later rst_smp_n. The PPS_TIME reset simulation (below) fails on that change.
+
 Not covered
 -----------
 
@@ -216,3 +218,10 @@ Four-state simulation
 tests/four_state/run.sh simulates exc_core in Icarus Verilog, where SRAM words not written since power-up and registers without reset read as unknown. The clocks run, the resets are released, and from then on every clk_smp edge checks dac_strobe, dac_i, dac_q and scan_out, every clk_stl edge stl_ready and every clk_ring edge ring_out_valid and ring_out_data for unknown bits. Over the ring the run sets both delays to 2,000, so that every read of the lines until they catch up is of a word not written since reset, turns on FM and OFDM with the transmitter enabled, and runs 120 frames. It then sets the delays back to 16, where the lines read words written since reset, and runs 120 more frames. The run ends with FOUR STATE PASS or FOUR STATE FAIL, and the script exits non-zero unless it passed.
 
 With 120 frames a phase it checked 27,601 clk_smp cycles and found no unknown output. On a copy of the RTL in which the delay lines never mute, the same script failed: the DAC port was unknown in 4,135 of 5,199 checked cycles of a 20-frame run, the first at 6,641 ns.
+
+PPS_TIME across clk_smp resets
+------------------------------
+
+tests/pps_reset/run.sh (``make test-pps-reset``, part of ``make ci``) simulates exc_core in Icarus Verilog and reads PPS_TIME over the ring at the ports. After the power-up reset it reads the register before any pulse, then stamps two pulses and compares each stamp with the CYCLE_COUNT that the bench counts from the first dac_strobe of the first frame. It then asserts rst_smp_n alone while STL words, ADC samples and a read of PPS_TIME are in flight, and from the first clk_ring cycle after the release sends reads until three are acknowledged. Every acknowledged read before the next pulse must return 0, and a read that is not served must leave with its data bytes unchanged. The next pulse must be stamped from the new frame count. The sequence is repeated with the release on the other clk_adc phase. The run ends with PPS RESET PASS or PPS RESET FAIL, and the script exits non-zero unless it passed.
+
+On the RTL as it stands the run made 109 checks and every one held, and the first read sent after each release was acknowledged. On a copy of the RTL without the clear of pps_time the same script failed 7 checks: the read before any pulse returned unknown bits, and the six acknowledged reads after the two releases returned the stamps from before the resets (0x0000032F and 0x00000317).

@@ -3,9 +3,9 @@
 SIGNOFF := signoff run
 SIGNOFF_CORES ?= 6
 
-.PHONY: test test-units test-bench test-four-state ci ci-signoff ci-early signoff
+.PHONY: test test-units test-bench test-four-state test-pps-reset ci ci-signoff ci-early signoff
 
-test: test-units test-bench test-four-state
+test: test-units test-bench test-four-state test-pps-reset
 
 test-units:
 	$(MAKE) -C tests/unit/canceller
@@ -19,8 +19,12 @@ test-bench:
 test-four-state:
 	tests/four_state/run.sh build/four_state 120
 
+# PPS_TIME at the ring port across resets of clk_smp alone, in Icarus
+test-pps-reset:
+	tests/pps_reset/run.sh build/pps_reset
+
 # what CI runs on every landing; its placement is not timing-driven, as in ci-flow
-ci: ci-signoff test-units ci-flow ci-early
+ci: ci-signoff test-units test-pps-reset ci-flow ci-early
 ci ci-early: TIMING_DRIVEN := 0
 
 ci-signoff:

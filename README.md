@@ -51,7 +51,7 @@ The skew at the clk_smp and clk_adc crossing registers is the thinnest margin on
 
 Closed for release 1.1, with the record in runs/clock-tree-insertion.rst: insertion delay at ss, by trees that the flow builds from the sinks up with the clock gates split into clones, and clk_smp skew, by a trim of the routed tree on its extracted parasitics in the ECO. Closed for release 1.2, with the records in runs/area-recovery.rst and runs/release-1.2.rst: the synthesized size, at 20,192 cells in the canceller (at most 20,900) and 40,966 in both levels (at most 41,800), with both levels signed off in one clean-checkout run.
 
-Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and gate clones, repair and hold buffers and antenna diodes add to the synthesized count, and the two levels place 26,529 and 29,001 cells without taps and fill (signoff-canceller-21, signoff-core-18). The crossing skew between clk_smp and clk_adc has 81 ps of margin at ss: clk_adc's trim took out an inner root step of 0.218 ns to bring its latest register under 3.0 ns, where release 1.2 took out the last one, and the limit of 0.55 ns that the trim keeps leaves a conflict between the two limits possible (review rows F1 and F2). The canceller's power rose from 23.2 to 29.2 mW at tt, 4.9 mW of it in its clock network: with the same tree settings, the recovered placement spreads each gate's registers further, so the gates split into 1,362 clones where release 1.1 had 816 and the tree's first level grew from 131 to 256 clkbuf_16 (canceller-power-1.1 in runs/area-recovery.rst). A tree or placement that keeps the clones fewer was not tried. Three mutants survive the locked top-level bench in exc_core (3.3% of all, 10% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo, and the receive unit test rx_reset catches frames_running stuck at 1 (doc/verification.rst, Mutants).
+Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and gate clones, repair and hold buffers and antenna diodes add to the synthesized count, and the two levels place 26,529 and 29,001 cells without taps and fill (signoff-canceller-21, signoff-core-18). The crossing skew between clk_smp and clk_adc has 81 ps of margin at ss: clk_adc's trim took out an inner root step of 0.218 ns to bring its latest register under 3.0 ns, where release 1.2 took out the last one, and the limit of 0.55 ns that the trim keeps leaves a conflict between the two limits possible (review rows F1 and F2). The canceller's power rose from 23.2 to 29.2 mW at tt, 4.9 mW of it in its clock network: with the same tree settings, the recovered placement spreads each gate's registers further, so the gates split into 1,362 clones where release 1.1 had 816 and the tree's first level grew from 131 to 256 clkbuf_16 (canceller-power-1.1 in runs/area-recovery.rst). A tree or placement that keeps the clones fewer was not tried. Three mutants survive the locked top-level bench in exc_core (3.3% of all, 10% of control). The transmit unit test proves the CORDIC mutant equivalent at exc_mod's outputs, the control unit test catches the SEQUENCE_ERRORS mutant on exc_stl_fifo, and the receive unit test rx_reset catches frames_running stuck at 1 (doc/verification.rst, Mutants). Every run of the top-level bench also passes with the clear of PPS_TIME left out of exc_pps, and the PPS_TIME reset simulation (`make test-pps-reset`, in `make ci`) fails on that change.
 
 ## Layout of the repository
 
@@ -60,7 +60,7 @@ Open, in `signoff/pending`: the cell count as placed. Scan, the clock trees and 
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench and behavioural models of the SRAMs and the clock-gate cell for simulation |
 | `model/` | bit-exact reference models of the transmit path, the receive path and correlator, and the canceller |
-| `tests/` | unit testbenches and proofs (`tests/unit/`), the four-state and scan shift simulations, and generated cases with their generators (`tests/cases/`) |
+| `tests/` | unit testbenches and proofs (`tests/unit/`), the four-state, PPS_TIME reset and scan shift simulations, and generated cases with their generators (`tests/cases/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | `views/converters/` | the converter timing views: Liberty models of the ADC and DAC as exc_core sees them, and their bench |
@@ -78,8 +78,8 @@ The machine's tools are used where they are installed: Yosys (with read_slang), 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the unit tests and proofs, the canceller through global placement and scan stitching with the floorplan and chain check, and `signoff run --early` on both levels |
-| `make test` | unit tests, the top-level bench and the four-state simulation |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the unit tests and proofs, the PPS_TIME reset simulation, the canceller through global placement and scan stitching with the floorplan and chain check, and `signoff run --early` on both levels |
+| `make test` | unit tests, the top-level bench, the four-state simulation and the PPS_TIME reset simulation |
 | `make final-canceller`, `make final-core` | the flow of each level to its GDS (`ECO_REPAIR=0` makes the ECO stage a report) |
 | `make views` | the hand-off views of both levels into build/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner), then the Liberty check |
 | `make converter-timing` | exc_core timed with the converter views against its SDC's port budgets at every corner |
